@@ -148,6 +148,21 @@ where the requirements or a sustained run fail, and medium where a sign-off item
      - high
      - Every partition answer is registered where it enters the top.
      - run top-place-1
+   * - R21
+     - The four score tables in one row filled the strip's width and blocked Metal1 to Metal4 across it, so the
+       nets between the strip's halves and to the west partitions had only three 40 um gaps and TopMetal1, and
+       global routing of the top overflowed by 8,624.
+     - high
+     - The tables form a block of two rows of two at the strip's east end, pins facing outward, with the scorer
+       west of them.
+     - runs top-route-1 and top-route-2
+   * - R22
+     - The scorer's fill count compared its strobes with ERR_LAG from the register block, and the result steered
+       the sweep control and each lane's phase register, so one path ran from the register block to the lanes in
+       one cycle and placement missed by 0.47 ns.
+     - medium
+     - The scorer takes ERR_LAG and its fill count into its own flops, one cycle after the register block.
+     - runs top-place-2 and top-place-3, bench run lag8
 
 The register block was moved from the east column to the strip beside the scorer, so that the four ``cfg_``
 buses are short and only the held crossing bus runs to the slave. Widening ``cfg_lag`` added one pin to the

@@ -272,7 +272,7 @@ Global registers
 
 Bits that a field does not name read 0 and ignore writes. A write to ``ID`` or ``SCORE_STATUS`` is ignored. The
 words 0x14 to 0x1C are reserved: they read 0 and ignore writes, with OKAY.
-``ERR_LAG`` drives every partition's ``cfg_lag`` and the scorer. ``CLEARED`` is set when the clear after core
+``ERR_LAG`` drives every partition's ``cfg_lag`` and the scorer, which takes it one cycle later. ``CLEARED`` is set when the clear after core
 reset has finished. ``STOPPED`` is high while ``RUN`` is 0 and no sweep or command is in progress. ``PORT`` is the
 port served last. ``PROMOTIONS`` counts accepted promotions and wraps.
 

@@ -168,6 +168,9 @@ Timing budgets
   the period (4.5 ns) and the partition 40% (3.0 ns) on every ``tx_``, ``err_``, ``rep_``, ``cfg_``, ``cmd_`` and
   ``rsp_`` port. The longest top run, from the west pins to the far partitions, is about 2.6 mm, about 1.2 ns
   with repeaters, so it fits the top's share with room for the register's clock-to-output and the setup.
+- Scan shift. The top's limits give its pins 20 ns outside the top at the 50 ns shift clock. The partition gives
+  its outside 30 ns each way in ``shift``, the same 60% as in ``func``, so that the top's wire from a scan or
+  reset pin to a partition fits after the top's 20 ns. A partition budget of 20 ns left that wire nothing.
 - West edge. The 3.4 ns input and output delays leave 3.9 ns (7.5 - 3.4 - 0.22) between a pin and its register.
 - AHB. 8 ns each way leave 11.4 ns of the 20 ns fabric period after the 0.6 ns uncertainty.
 - Flat timing with extracted parasitics across both levels must agree with these budgets.
@@ -192,8 +195,14 @@ Top:
   with a 40 um channel between them, and an east column of about 320 um.
 - ``u_port0`` (north-west) and ``u_port2`` (north-east) are placed R0, ``u_port1`` (south-west) and ``u_port3``
   (south-east) MX, so every partition's pin edge faces a central east-west strip of about 500 um.
-- The strip holds the four score tables in one row (R0, 40 um apart), the west-edge port registers at its west
-  end, and the scorer and register block in the band south of the tables next to their pins.
+- The strip holds the west-edge port registers at its west end and the four score tables in a block of two rows
+  of two at its east end, 40 um apart in each row and 20 um between the rows, the block ending 20 um short of the
+  east column. The south row is R0 and the north row MX, so each table's pins face a band of the strip. The
+  scorer and the register block sit west of the tables, in a region as tall as the two rows, which leaves bands
+  of about 110 um north and south of it for the buses to the east partitions.
+- The strip west of the tables has no macro, so nets between the strip's north and south halves and the west
+  partitions' pins cross it on every layer. The planned single row of four tables filled the strip's width and
+  left only its three 40 um gaps and TopMetal1 for those nets, and global routing overflowed over it.
 - The east column holds the AHB slave at its north end under the AHB pins. A 300 um square keep-out at the
   south-east die corner holds the line driver's trim fuses: no cell, SRAM or signal wire enters it, and only
   TopMetal2 power crosses it, with no via inside it.

@@ -14,8 +14,8 @@ set partition_targets {
     u_port2 {R0 east north}
     u_port3 {MX east south}
 }
-set table_orientation R0
 set table_gap_target 40.0
+set table_row_gap_target 20.0
 set west_prefixes {p0_ p1_ p2_ p3_ clk rst_n}
 set north_prefixes {h fclk frst_n scan_}
 set west_pin_layers {Metal2 Metal3}
@@ -170,37 +170,56 @@ dict for {name box} $boxes {
 }
 
 # SCORE TABLES
-# One row along the middle of the strip, R0, with the set gap between neighbours.
+# Two rows of two at the strip's east end: the south row R0 and the north row MX, so that every table's pins face
+# a band of the strip, with the set gaps between the columns and between the rows' blind edges.
 set tables {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $score_macro} {
-        lappend tables [list [[$inst getBBox] xMin] $inst]
+        lappend tables $inst
     }
 }
 if {[llength $tables] != 4} {
     miss "found [llength $tables] score tables, not 4"
-}
-set previous ""
-foreach entry [lsort -integer -index 0 $tables] {
-    set inst [lindex $entry 1]
-    set box [$inst getBBox]
-    if {[$inst getOrient] ne $table_orientation} {
-        miss "score table [$inst getName] is [$inst getOrient], not $table_orientation"
-    }
-    if {[info exists strip_y0]} {
-        set offset [um [expr {([$box yMin] + [$box yMax]) / 2 - ($strip_y0 + $strip_y1) / 2}]]
-        if {abs($offset) > $row_height} {
-            miss [format "score table %s sits %.2f um off the middle of the strip" [$inst getName] $offset]
+} elseif {[info exists strip_y0]} {
+    set middle [expr {($strip_y0 + $strip_y1) / 2}]
+    set rows {south {} north {}}
+    foreach inst $tables {
+        set box [$inst getBBox]
+        set row [expr {[$box yMin] < $middle ? "south" : "north"}]
+        dict lappend rows $row $inst
+        set orientation [expr {$row eq "south" ? "R0" : "MX"}]
+        if {[$inst getOrient] ne $orientation} {
+            miss "score table [$inst getName] in the $row row is [$inst getOrient], not $orientation"
         }
     }
-    if {$previous ne ""} {
-        set gap [um [expr {[$box xMin] - [$previous xMax]}]]
-        if {abs($gap - $table_gap_target) > 1.0 || [$box yMin] != [$previous yMin]} {
-            miss [format "score table %s is not in the row %.0f um after its neighbour (%.2f um)" \
-                [$inst getName] $table_gap_target $gap]
+    foreach row {south north} {
+        set members [dict get $rows $row]
+        if {[llength $members] != 2} {
+            miss "the $row row holds [llength $members] score tables, not 2"
+            continue
+        }
+        lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $members] west east
+        set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+        if {abs($gap - $table_gap_target) > 1.0 || [[$east getBBox] yMin] != [[$west getBBox] yMin]} {
+            miss [format "score tables of the %s row stand %.2f um apart, not %.0f um in line" $row $gap \
+                $table_gap_target]
+        }
+        set east_edge [um [[$east getBBox] xMax]]
+        set strip_east [expr {$die_width - $column_target}]
+        if {abs($strip_east - $east_edge - $table_gap_target / 2.0) > 1.0} {
+            miss [format "score tables of the %s row end %.2f um west of the column, not %.0f" $row \
+                [expr {$strip_east - $east_edge}] [expr {$table_gap_target / 2.0}]]
         }
     }
-    set previous $box
+    if {[llength [dict get $rows south]] == 2 && [llength [dict get $rows north]] == 2} {
+        set south_top [[[lindex [dict get $rows south] 0] getBBox] yMax]
+        set north_bottom [[[lindex [dict get $rows north] 0] getBBox] yMin]
+        set row_gap [um [expr {$north_bottom - $south_top}]]
+        set offset [um [expr {($south_top + $north_bottom) / 2 - $middle}]]
+        if {abs($row_gap - $table_row_gap_target) > $row_height || abs($offset) > $row_height} {
+            miss [format "the rows stand %.2f um apart and %.2f um off the strip's middle" $row_gap $offset]
+        }
+    }
 }
 
 # PLACEMENT

@@ -27,6 +27,7 @@ package nlec_pkg;
   localparam int DELAY_W = $clog2(WINDOW);
   localparam int BANK_ADDR_W = $clog2(BANK_WORDS);
   localparam int LAG_W = 4;
+  localparam int LAG_RESET = 4;                   // ERR_LAG after core reset
   localparam int PORT_W = $clog2(PORTS);
 
   // DATA WIDTHS

@@ -160,7 +160,7 @@ module nlec_regs
 
   always_ff @(posedge lag_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_lag <= 4'd4;
+      cfg_lag <= LAG_W'(LAG_RESET);
     end else begin
       cfg_lag <= request_wdata[3:0];
     end

@@ -123,6 +123,22 @@ module nlec_scorer
     end
   end
 
+  // LAG
+  // The register block's ERR_LAG is taken into the scorer's own flops, with the fill count it sets, so that the
+  // paths into the fill and sweep control start beside them.
+  logic [LAG_W-1:0]  lag;
+  logic [FILL_W-1:0] fill_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lag       <= LAG_W'(LAG_RESET);
+      fill_last <= FILL_W'(LAG_RESET + WINDOW - 1);
+    end else begin
+      lag       <= err_lag;
+      fill_last <= FILL_W'(err_lag) + FILL_W'(WINDOW - 1);
+    end
+  end
+
   // LAGGED WINDOW
   logic [WINDOW-1:0][CODE_W-1:0] window;
 
@@ -131,7 +147,7 @@ module nlec_scorer
     .scan_en (scan_en),
     .shift   (shift),
     .code    (tap_code),
-    .lag     (err_lag),
+    .lag     (lag),
     .window  (window)
   );
 
@@ -148,7 +164,7 @@ module nlec_scorer
   assign phase       = step[0];
   assign read_load   = (state == SWEEP) && !step[0] && (step >= READ_FIRST) && (step <= READ_LAST);
   assign write_load  = (state == SWEEP) && step[0] && (step >= WRITE_FIRST) && (step <= WRITE_LAST);
-  assign fill_done   = tap_accept && (fill_count == FILL_W'(err_lag) + FILL_W'(WINDOW - 1));
+  assign fill_done   = tap_accept && (fill_count == fill_last);
   assign sweep_start = (state == FILL) && run && fill_done;
   assign lag_start   = (state == SWEEP) && (step == WRITE_FIRST - STEP_W'(1));
 

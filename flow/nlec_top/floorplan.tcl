@@ -48,7 +48,11 @@ foreach {name x y orientation} $partition_places {
 }
 
 # SCORE TABLES
-# One row along the middle of the strip, between the west port registers and the east column, pins facing south.
+# A block of two rows of two at the strip's east end, beside the east column. The south row is R0 with its pins
+# facing south, the north row MX with its pins facing north, so each row's pins face a band of logic and the rows'
+# blind edges face each other. The strip west of the block keeps every layer free for the nets that run between
+# its north and south halves, the west partitions' pins among them. A single row across the strip left only its
+# three 40 um gaps and TopMetal1 for those nets, and global routing overflowed over it (top-route-1).
 set tables {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $score_macro} {
@@ -56,20 +60,30 @@ foreach inst [$block getInsts] {
     }
 }
 set tables [lsort -dictionary $tables]
+if {[llength $tables] != 4} {
+    error "found [llength $tables] score tables, not 4"
+}
 set table_master [[ord::get_db] findMaster $score_macro]
 set table_width [ord::dbu_to_microns [$table_master getWidth]]
 set table_height [ord::dbu_to_microns [$table_master getHeight]]
-set row_width [expr {[llength $tables] * $table_width + ([llength $tables] - 1) * $table_gap}]
 set strip_west [expr {$core_margin + $west_region_width}]
 set strip_east [expr {$die_width - $column_width}]
-set table_west [snap [expr {($strip_west + $strip_east - $row_width) / 2.0}] $site_width]
-set table_x $table_west
-set table_y [snap [expr {$strip_y + ($strip_height - $table_height) / 2.0}] $row_height]
-foreach table $tables {
-    place_macro -macro_name $table -location [list $table_x $table_y] -orientation R0
-    set table_x [snap [expr {$table_x + $table_width + $table_gap}] $site_width]
+set table_east [snap [expr {$strip_east - $table_gap / 2.0}] $site_width]
+set table_west [snap [expr {$table_east - 2 * $table_width - $table_gap}] $site_width]
+set strip_middle [expr {$strip_y + $strip_height / 2.0}]
+set table_south [snap [expr {$strip_middle - $table_row_gap / 2.0 - $table_height}] $row_height]
+set table_north [snap [expr {$strip_middle + $table_row_gap / 2.0}] $row_height]
+set east_column_x [snap [expr {$table_west + $table_width + $table_gap}] $site_width]
+set table_places [list \
+    [lindex $tables 0] $table_west $table_south R0 \
+    [lindex $tables 1] $east_column_x $table_south R0 \
+    [lindex $tables 2] $table_west $table_north MX \
+    [lindex $tables 3] $east_column_x $table_north MX]
+foreach {name x y orientation} $table_places {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }
-set table_east [expr {$table_x - $table_gap}]
+set table_top [expr {$table_north + $table_height}]
+puts [format "score tables: x %.2f to %.2f um, y %.2f to %.2f um" $table_west $table_east $table_south $table_top]
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -78,13 +92,13 @@ foreach inst [$block getInsts] {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
-# The rows left in the gaps between tables are too narrow for a TopMetal1 strap of each net, so they are removed.
-# The gaps carry the buses from the north band to the scorer.
+# The rows left between the tables, in the gap between the two columns and between the two rows, are removed:
+# they are too narrow for a TopMetal1 strap of each net and no table pin faces them.
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMin] >= [um $table_west] && [$box xMax] <= [um $table_east]
-            && [$box yMax] > [um [expr {$table_y - $macro_halo}]]
-            && [$box yMin] < [um [expr {$table_y + $table_height + $macro_halo}]]} {
+    if {[$box xMin] >= [um [expr {$table_west - $macro_halo}]] && [$box xMax] <= [um [expr {$table_east + $macro_halo}]]
+            && [$box yMax] > [um [expr {$table_south - $macro_halo}]]
+            && [$box yMin] < [um [expr {$table_top + $macro_halo}]]} {
         odb::dbRow_destroy $row
     }
 }
@@ -232,9 +246,12 @@ set column_west [expr {$die_width - $column_width + $macro_halo}]
 hold_in_region ahb_slave \
     [list [list $column_west [expr {$core_top - $ahb_region_height}] [expr {$die_width - $core_margin}] $core_top]] \
     $ahb_unit_patterns
-set table_south [expr {$table_y - $macro_halo}]
+# The scorer and the register block share a region west of the tables, as tall as the two rows, so that the bands
+# north and south of it stay free for the buses to the east partitions and their repeaters. The placers keep
+# other cells out of a region, and a region across the strip's full height stopped legalization (DPL-0017).
 hold_in_region scorer_registers \
-    [list [list [expr {$strip_west + $macro_halo}] [expr {$strip_y + $macro_halo}] $table_east $table_south]] \
+    [list [list [expr {$table_west - $macro_halo - $scorer_box_width}] [expr {$table_south - $macro_halo}] \
+        [expr {$table_west - $macro_halo}] [expr {$table_top + $macro_halo}]]] \
     $strip_unit_patterns
 
 # CHECKPOINT

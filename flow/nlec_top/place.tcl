@@ -15,7 +15,8 @@ estimate_parasitics -placement
 # The scan pins sit on the north edge over the east column, far from most of the top's flops. Once the cells
 # have places, the two core chains are stitched again: the northern half of the core flops makes chain 16 and the
 # southern half chain 17, and each chain runs west along its upper half and back east along its lower half, so it
-# starts and ends at its east end. The chain's last flop is one fed by logic, never a synchronizer stage.
+# starts and ends at its east end. The chain's last flop is one fed by logic, never a synchronizer stage, and has a
+# reset.
 proc chain_flops {bit} {
     set block [ord::get_db_block]
     set flops {}
@@ -48,6 +49,21 @@ proc fed_by_logic {inst} {
     return 0
 }
 
+# A flop without a reset in the RTL has its RESET_B tied high. The chain's last flop needs a reset, because
+# scan_out is otherwise unknown after reset until the first shift.
+proc has_reset {inst} {
+    set net [[$inst findITerm RESET_B] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc by_location {flops axis} {
     set keyed {}
     foreach flop $flops {
@@ -63,7 +79,10 @@ proc restitch {bit flops} {
     set by_y [by_location $flops y]
     set order [concat [lreverse [by_location [lrange $by_y $half end] x]] \
         [by_location [lrange $by_y 0 [expr {$half - 1}]] x]]
-    set last [lindex [lsearch -all -exact [lmap flop $order {fed_by_logic $flop}] 1] end]
+    set last [lindex [lsearch -all -exact [lmap flop $order {expr {[fed_by_logic $flop] && [has_reset $flop]}}] 1] end]
+    if {$last eq ""} {
+        error "chain $bit: no flop with a reset that logic feeds"
+    }
     set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
     set previous [[$block findBTerm "scan_in\[$bit\]"] getNet]
@@ -100,7 +119,10 @@ estimate_parasitics -placement
 
 # LEGALIZATION
 join_regions
-detailed_placement
+if {[catch detailed_placement message]} {
+    write_db $build_dir/5_place_failed.odb
+    error $message
+}
 estimate_parasitics -placement
 
 # SETUP REPAIR

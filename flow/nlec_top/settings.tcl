@@ -36,7 +36,9 @@ set strip_height 500.0
 set edge_margin 20.0
 set core_margin 10.0
 
-set table_gap 40.0
+set table_gap 40.0                      ;# between the two columns of score tables
+set table_row_gap 20.0                  ;# between the blind edges of the two rows
+set scorer_box_width 1300.0             ;# the scorer's box west of the tables
 set macro_halo 8.0
 set row_min_width 20.0
 set west_region_width 100.0
@@ -125,6 +127,7 @@ set partition_clock_buffer sg13g2_buf_8
 set partition_clock_step 0.06
 # Clock gates and table leaves are moved to tree buffers no further than this.
 set clock_reach 600.0
+set table_clock_reach 1500.0
 set setup_margin 0.0
 set hold_margin 0.05
 
