@@ -170,17 +170,23 @@ foreach inst [$block getInsts] {
 }
 
 # TABLE CLOCK TAPS
-# Each table hangs on the core tree through a leaf buffer beside its A_CLK pin. The tap is the tree buffer within
-# reach whose late arrival comes closest to the flops' mean less the lead.
+# Each table hangs on the core tree through a leaf buffer beside its A_CLK pin, on the table's pin edge. The tap is
+# the tree buffer within reach whose late arrival comes closest to the flops' mean less the lead. The tables stand
+# east of the scorer's flops, so their reach is longer than a clock gate's.
 set target [expr {($flop_arrival - $table_clock_lead - $table_clock_leaf_delay) * 1.05}]
 foreach table $tables {
     set name [$table getName]
     set pin_box [[$table findITerm A_CLK] getBBox]
+    set table_box [$table getBBox]
     set leaf_x [expr {[$pin_box xCenter] / double($micron)}]
-    set leaf_y [expr {([[$table getBBox] yMin] / double($micron)) - $macro_halo - $row_height}]
-    set tap [nearest_tap $taps $leaf_x $leaf_y $target $clock_reach]
+    if {[$pin_box yCenter] - [$table_box yMin] < [$table_box yMax] - [$pin_box yCenter]} {
+        set leaf_y [expr {([$table_box yMin] / double($micron)) - $macro_halo - $row_height}]
+    } else {
+        set leaf_y [expr {([$table_box yMax] / double($micron)) + $macro_halo}]
+    }
+    set tap [nearest_tap $taps $leaf_x $leaf_y $target $table_clock_reach]
     if {$tap eq ""} {
-        error "no core tree buffer within $clock_reach um of the clock pin of $name"
+        error "no core tree buffer within $table_clock_reach um of the clock pin of $name"
     }
     set tap_net [[$tap findITerm X] getNet]
     [$table findITerm A_CLK] connect $tap_net
