@@ -18,10 +18,12 @@ set_driving_cell -lib_cell sg13g2_buf_2 [all_inputs]
 set_load 0.010 [all_outputs]
 
 # PORT BUDGETS
-# Every port has 20 ns each way at the 50 ns shift clock.
+# Every port gives the outside 30 ns each way at the 50 ns shift clock, 60% of the period as in func. The top's
+# own limits give its scan and reset pins 20 ns outside the top, and those pins reach the partition through the
+# top's wire and buffers, so the partition's outside is the top's 20 ns and that wire. 20 ns left the wire nothing.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set budget 20.0
+set budget 30.0
 
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max $budget $inputs

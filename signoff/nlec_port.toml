@@ -36,8 +36,8 @@ load_ff = 10.0
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
+input_ns = [0.0, 30.0]
+output_ns = [0.0, 30.0]
 driver = "sg13g2_buf_2"
 load_ff = 10.0
 
