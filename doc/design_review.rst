@@ -159,9 +159,11 @@ where the requirements or a sustained run fail, and medium where a sign-off item
    * - R22
      - The scorer's fill count compared its strobes with ERR_LAG from the register block, and the result steered
        the sweep control and each lane's phase register, so one path ran from the register block to the lanes in
-       one cycle and placement missed by 0.47 ns.
+       one cycle and placement missed by 0.47 ns. After the clock tree the silence comparison led the same path
+       (-0.69 ns).
      - medium
-     - The scorer takes ERR_LAG and its fill count into its own flops, one cycle after the register block.
+     - The scorer takes ERR_LAG into its own flop, one cycle after the register block, and registers its fill and
+       silence comparisons from the counters' next values, so the sweep control starts from flops.
      - runs top-place-2 and top-place-3, bench run lag8
 
 The register block was moved from the east column to the strip beside the scorer, so that the four ``cfg_``

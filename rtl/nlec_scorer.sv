@@ -76,6 +76,8 @@ module nlec_scorer
   logic [STEP_W-1:0]    step;
   logic [FILL_W-1:0]    fill_count;
   logic [SILENCE_W-1:0] silence;
+  logic                 fill_full;             // fill_count at L + 13
+  logic                 silent;                // silence at its maximum
   logic [PORT_W-1:0]    next_port;
   logic [PORT_W-1:0]    pick_port;
   logic                 pick_valid;
@@ -124,18 +126,14 @@ module nlec_scorer
   end
 
   // LAG
-  // The register block's ERR_LAG is taken into the scorer's own flops, with the fill count it sets, so that the
-  // paths into the fill and sweep control start beside them.
-  logic [LAG_W-1:0]  lag;
-  logic [FILL_W-1:0] fill_last;
+  // The window's tap takes ERR_LAG from a flop beside it, one cycle after the register block.
+  logic [LAG_W-1:0] lag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lag       <= LAG_W'(LAG_RESET);
-      fill_last <= FILL_W'(LAG_RESET + WINDOW - 1);
+      lag <= LAG_W'(LAG_RESET);
     end else begin
-      lag       <= err_lag;
-      fill_last <= FILL_W'(err_lag) + FILL_W'(WINDOW - 1);
+      lag <= err_lag;
     end
   end
 
@@ -164,7 +162,7 @@ module nlec_scorer
   assign phase       = step[0];
   assign read_load   = (state == SWEEP) && !step[0] && (step >= READ_FIRST) && (step <= READ_LAST);
   assign write_load  = (state == SWEEP) && step[0] && (step >= WRITE_FIRST) && (step <= WRITE_LAST);
-  assign fill_done   = tap_accept && (fill_count == fill_last);
+  assign fill_done   = tap_accept && fill_full;
   assign sweep_start = (state == FILL) && run && fill_done;
   assign lag_start   = (state == SWEEP) && (step == WRITE_FIRST - STEP_W'(1));
 
@@ -373,7 +371,7 @@ module nlec_scorer
           state_next = IDLE;
         end else if (fill_done) begin
           state_next = SWEEP;
-        end else if (!tap_accept && silence == SILENCE_MAX) begin
+        end else if (!tap_accept && silent) begin
           state_next = IDLE;
         end
       end
@@ -435,18 +433,35 @@ module nlec_scorer
     end
   end
 
+  // The fill and silence comparisons are taken into flops from the counters' next values, so that the control
+  // sees their results straight from a register.
+  logic [FILL_W-1:0]    fill_count_next;
+  logic [SILENCE_W-1:0] silence_next;
+
+  always_comb begin
+    if (state == START) begin
+      fill_count_next = '0;
+      silence_next    = '0;
+    end else if (tap_accept) begin
+      fill_count_next = fill_count + FILL_W'(1);
+      silence_next    = '0;
+    end else begin
+      fill_count_next = fill_count;
+      silence_next    = silence + SILENCE_W'(1);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_count <= '0;
       silence    <= '0;
-    end else if (state == START) begin
-      fill_count <= '0;
-      silence    <= '0;
-    end else if (tap_accept) begin
-      fill_count <= fill_count + FILL_W'(1);
-      silence    <= '0;
+      fill_full  <= 1'b0;
+      silent     <= 1'b0;
     end else begin
-      silence    <= silence + SILENCE_W'(1);
+      fill_count <= fill_count_next;
+      silence    <= silence_next;
+      fill_full  <= fill_count_next == FILL_W'(err_lag) + FILL_W'(WINDOW - 1);
+      silent     <= silence_next == SILENCE_MAX;
     end
   end
 
