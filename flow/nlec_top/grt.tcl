@@ -63,8 +63,10 @@ check_placement -verbose
 
 # GLOBAL ROUTE
 # global_route stops on any overflow, so the checkpoint below is written only without one. The strip's buses need
-# more of Metal2 and Metal3 than the partition's adjustments leave.
-foreach {layer adjustment} {Metal2 0.3 Metal3 0.25 Metal4 0.15 Metal5 0.15} {
+# more of Metal2 and Metal3 than the partition's adjustments leave. The band north of the tables carries the east
+# tables' buses and the buses to u_port2's pins side by side, and its horizontal tracks at the west end of those
+# pins were one short with Metal3 at 0.25 (top-route-2).
+foreach {layer adjustment} {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.15} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 # With TOP_ALLOW_CONGESTION=1 the run goes on past overflow, with fewer rounds, so that the later stages and
