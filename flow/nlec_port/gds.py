@@ -59,5 +59,8 @@ for error in errors:
 if errors:
     sys.exit(1)
 
-streamed.write(gds_file)
+# No timestamps, so that a rebuild from the same database gives the same file.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+streamed.write(gds_file, options)
 print(f"{gds_file}: {sum(1 for _ in streamed.each_cell())} cells")
