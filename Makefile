@@ -30,3 +30,5 @@ include flow/checks.mk
 include flow/pictures.mk
 include flow/flat.mk
 include flow/handoff.mk
+include flow/tm2.mk
+include flow/signoff.mk

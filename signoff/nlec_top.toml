@@ -1,5 +1,7 @@
 include = "signoff/nlec_top.limits.toml"
 design = "designs/nlec_top.json"
+# Four partitions and the top, read flat: every tool gets four times its usual time.
+patience = 4
 
 [files]
 synth = "build/nlec_top/1_synth.v"
