@@ -91,11 +91,17 @@ $(TOP)/6_3_drt.stamp: $(TOP)/6_2_grt.stamp FORCE
 $(TOP)/6_3_drt.odb: $(TOP)/6_3_drt.stamp | $(TOP)/6_2_grt.odb
 	$(call top_run,6_3_drt,$(top_route_openroad) $(TOP_FLOW)/drt.tcl)
 
+# The last setup and hold misses are repaired on the routed wires, and only the nets that change are routed again.
+$(TOP)/6_4_eco.stamp: $(TOP)/6_3_drt.stamp FORCE
+	$(call stamp,$< $(TOP_COMMON) $(TOP_SDC) $(TOP_FLOW)/eco.tcl,$(TOP_SETTINGS) 'ROUTE_THREADS=$(ROUTE_THREADS)')
+$(TOP)/6_4_eco.odb: $(TOP)/6_4_eco.stamp | $(TOP)/6_3_drt.odb
+	$(call top_run,6_4_eco,$(top_route_openroad) $(TOP_FLOW)/eco.tcl)
+
 # The database, DEF and netlist come from OpenROAD. The GDS comes from KLayout, with the partition's GDS merged
 # into its four instances.
-$(TOP)/6_final.stamp: $(TOP)/6_3_drt.stamp FORCE
+$(TOP)/6_final.stamp: $(TOP)/6_4_eco.stamp FORCE
 	$(call stamp,$< $(TOP_COMMON) $(TOP_SDC) $(TOP_FLOW)/final.tcl,$(TOP_SETTINGS))
-$(TOP)/6_final.odb: $(TOP)/6_final.stamp | $(TOP)/6_3_drt.odb
+$(TOP)/6_final.odb: $(TOP)/6_final.stamp | $(TOP)/6_4_eco.odb
 	$(call top_run,6_final,$(top_openroad) $(TOP_FLOW)/final.tcl)
 
 $(TOP)/6_gds.stamp: $(TOP)/6_final.stamp FORCE
@@ -106,7 +112,8 @@ $(TOP)/6_final.gds: $(TOP)/6_gds.stamp $(TOP)/6_final.odb
 
 # REPORTS
 top-report-final: $(TOP)/6_final.odb
-	@cat $(TOP)/reports/6_1_cts.txt $(TOP)/reports/6_2_grt.txt $(TOP)/reports/6_3_drt.txt $(TOP)/reports/6_final.txt
+	@cat $(TOP)/reports/6_1_cts.txt $(TOP)/reports/6_2_grt.txt $(TOP)/reports/6_3_drt.txt $(TOP)/reports/6_4_eco.txt \
+	    $(TOP)/reports/6_final.txt
 	@cat $(TOP)/logs/*.seconds > $(TOP)/reports/runtime.txt
 
 top-report: $(TOP)/5_place.odb

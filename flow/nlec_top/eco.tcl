@@ -1,0 +1,116 @@
+source flow/common.tcl
+source flow/nlec_top/settings.tcl
+pin_threads
+
+set ::clock_tree_built 1
+load_top_stage $build_dir/6_3_drt.odb $flow_sdc {slow fast}
+set block [ord::get_db_block]
+
+# PARASITICS
+# Repair starts from the routed wires. The resizer estimates only the nets that it changes.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_4_eco_before.spef
+read_spef $build_dir/6_4_eco_before.spef
+set before [corner_slack {slow fast}]
+puts "routed, before repair:\n$before"
+
+# REPAIR
+# Each round resizes and buffers on the extracted wires, then routes again only what changed. Pin swaps, gate
+# cloning and buffer removal are left out, because they rewire cells whose master stays the same, and those nets
+# would keep stale wires.
+set eco_rounds 2
+set eco_setup_margin 0.03
+proc cell_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+    set hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]], \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]])}]
+    if {$setup >= $eco_setup_margin && $hold >= 0.0} break
+    puts [format "eco round %d: setup %.3f ns, hold %.3f ns" $round $setup $hold]
+
+    set old_masters [cell_masters]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+        -skip_buffer_removal
+    repair_timing -hold -hold_margin $hold_margin
+    supply_connections
+
+    # Only new and resized cells move in legalization. The rest are locked, and placed again after it.
+    set changed {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $old_masters $name] || [dict get $old_masters $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    join_regions
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # The wires of every net on a changed cell are taken up and routed again.
+    set nets {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco round $round: [llength $changed] cells changed, [dict size $nets] nets routed again"
+    global_route -end_incremental -congestion_report_file $report_dir/6_4_eco_congestion.rpt
+    detailed_route -output_drc $report_dir/6_4_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/6_4_eco_round.spef
+    read_spef $build_dir/6_4_eco_round.spef
+    puts "eco round $round, routed:\n[corner_slack {slow fast}]"
+}
+file delete $build_dir/6_4_eco_before.spef $build_dir/6_4_eco_round.spef
+
+# ANTENNAS
+set antenna_round 0
+while {[check_antennas] && $antenna_round < $antenna_iterations} {
+    repair_antennas $antenna_cell
+    supply_connections
+    detailed_route -output_drc $report_dir/6_4_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+    incr antenna_round
+}
+check_antennas -report_file $report_dir/6_4_eco_antennas.txt
+
+# REPORTS
+set markers 0
+if {[file exists $report_dir/6_4_eco_drc.rpt]} {
+    set markers [regexp -all -line {^\s*violation type:} [exec cat $report_dir/6_4_eco_drc.rpt]]
+}
+set summary [open $report_dir/6_4_eco.txt w]
+puts $summary "before repair"
+puts $summary $before
+puts $summary "after repair"
+puts $summary [corner_slack {slow fast}]
+puts $summary [format "%-22s %d" eco_rounds [expr {$round - 1}]]
+puts $summary [format "%-22s %d" router_markers $markers]
+puts $summary [format "%-22s %d" antenna_rounds $antenna_round]
+close $summary
+puts [exec cat $report_dir/6_4_eco.txt]
+
+write_stage $build_dir 6_4_eco
