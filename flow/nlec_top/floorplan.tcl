@@ -246,12 +246,14 @@ set column_west [expr {$die_width - $column_width + $macro_halo}]
 hold_in_region ahb_slave \
     [list [list $column_west [expr {$core_top - $ahb_region_height}] [expr {$die_width - $core_margin}] $core_top]] \
     $ahb_unit_patterns
-# The scorer and the register block share a region west of the tables, as tall as the two rows, so that the bands
-# north and south of it stay free for the buses to the east partitions and their repeaters. The placers keep
-# other cells out of a region, and a region across the strip's full height stopped legalization (DPL-0017).
+# The scorer and the register block share a region west of the tables, from the west registers to the tables and
+# a little taller than the two rows. The bands north and south of it stay free for the buses to the east
+# partitions and their repeaters. The placers keep other cells out of a region, and a region across the strip's
+# full height stopped legalization (DPL-0017). A region 1,300 um wide and as tall as the rows held its cells at
+# 72.5% and detailed routing did not converge in it (top-route-2).
 hold_in_region scorer_registers \
-    [list [list [expr {$table_west - $macro_halo - $scorer_box_width}] [expr {$table_south - $macro_halo}] \
-        [expr {$table_west - $macro_halo}] [expr {$table_top + $macro_halo}]]] \
+    [list [list [expr {$strip_west + $macro_halo}] [expr {$table_south - $macro_halo - $scorer_band_share}] \
+        [expr {$table_west - $macro_halo}] [expr {$table_top + $macro_halo + $scorer_band_share}]]] \
     $strip_unit_patterns
 
 # CHECKPOINT

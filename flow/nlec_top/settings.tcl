@@ -38,7 +38,7 @@ set core_margin 10.0
 
 set table_gap 40.0                      ;# between the two columns of score tables
 set table_row_gap 20.0                  ;# between the blind edges of the two rows
-set scorer_box_width 1300.0             ;# the scorer's box west of the tables
+set scorer_band_share 30.0              ;# of each band that the scorer's region takes
 set macro_halo 8.0
 set row_min_width 20.0
 set west_region_width 100.0
@@ -105,7 +105,9 @@ set core_chains {16 17}
 set fabric_chain 18
 
 # PLACEMENT
-set place_density 0.80
+# The scorer's cells packed to 80 to 86% in 100 um bins at a density of 0.80, and detailed routing stalled there
+# with about 7,400 Metal2 shorts and spacing faults (top-route-2). The partition places at 0.60 and routes clean.
+set place_density 0.65
 set join_reach 100.0
 set max_wire_length 500
 set target_wns -0.375
