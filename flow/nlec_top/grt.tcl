@@ -69,6 +69,16 @@ check_placement -verbose
 foreach {layer adjustment} {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.15} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# No signal crosses the score tables on TopMetal1. Nets from one row's pins to the other's ran over the tables
+# there and dropped to the pins through the tables' Metal5 straps, and detailed routing left about 200 shorts and
+# spacing faults on them (top-route-3). Those nets go round the block's west end or through the gap between its
+# columns. Metal5 stays open above the tables: taking it too overflowed the band north of them by 218.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $score_macro} continue
+    set box [$inst getBBox]
+    set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+    set_global_routing_region_adjustment $region -layer TopMetal1 -adjustment 1.0
+}
 # With TOP_ALLOW_CONGESTION=1 the run goes on past overflow, with fewer rounds, so that the later stages and
 # sign-off can be seen. Its database is not a routed design.
 set overflow_options {}
