@@ -153,9 +153,9 @@ where the requirements or a sustained run fail, and medium where a sign-off item
        nets between the strip's halves and to the west partitions had only three 40 um gaps and TopMetal1, and
        global routing of the top overflowed by 8,624.
      - high
-     - The tables form a block of two rows of two at the strip's east end, pins facing outward, with the scorer
-       west of them.
-     - runs top-route-1 and top-route-2
+     - The tables form a block of two rows of two at the strip's east end, their pins facing a channel between
+       the rows that opens into the scorer's region west of them.
+     - runs top-route-1 to top-route-5
    * - R22
      - The scorer's fill count compared its strobes with ERR_LAG from the register block, and the result steered
        the sweep control and each lane's phase register, so one path ran from the register block to the lanes in

@@ -196,13 +196,17 @@ Top:
 - ``u_port0`` (north-west) and ``u_port2`` (north-east) are placed R0, ``u_port1`` (south-west) and ``u_port3``
   (south-east) MX, so every partition's pin edge faces a central east-west strip of about 500 um.
 - The strip holds the west-edge port registers at its west end and the four score tables in a block of two rows
-  of two at its east end, 40 um apart in each row and 20 um between the rows, the block ending 20 um short of the
-  east column. The south row is R0 and the north row MX, so each table's pins face a band of the strip. The
-  scorer and the register block sit west of the tables, in a region as tall as the two rows, which leaves bands
-  of about 110 um north and south of it for the buses to the east partitions.
+  of two at its east end, 40 um apart in each row, the block ending 20 um short of the east column. The south row
+  is MX and the north row R0, so every table's pins face a channel of 100 um between the rows, which opens west
+  into the region of the scorer and the register block. That region runs from the west registers to the tables
+  and is as tall as the block, which leaves bands of about 80 um north and south of it for the buses to the east
+  partitions.
 - The strip west of the tables has no macro, so nets between the strip's north and south halves and the west
-  partitions' pins cross it on every layer. The planned single row of four tables filled the strip's width and
-  left only its three 40 um gaps and TopMetal1 for those nets, and global routing overflowed over it.
+  partitions' pins cross it on every layer. No signal crosses the tables on TopMetal1, where their supply straps
+  leave too little room. The planned single row of four tables filled the strip's width and left only its three
+  40 um gaps and TopMetal1 for those nets, and global routing overflowed over it. Tables whose pins faced the
+  bands loaded the north band with their buses beside those of ``u_port2`` and the AHB crossing, and it
+  overflowed at the block's corner.
 - The east column holds the AHB slave at its north end under the AHB pins. A 300 um square keep-out at the
   south-east die corner holds the line driver's trim fuses: no cell, SRAM or signal wire enters it, and only
   TopMetal2 power crosses it, with no via inside it.

@@ -15,7 +15,7 @@ set partition_targets {
     u_port3 {MX east south}
 }
 set table_gap_target 40.0
-set table_row_gap_target 20.0
+set table_row_gap_target 100.0
 set west_prefixes {p0_ p1_ p2_ p3_ clk rst_n}
 set north_prefixes {h fclk frst_n scan_}
 set west_pin_layers {Metal2 Metal3}
@@ -170,8 +170,8 @@ dict for {name box} $boxes {
 }
 
 # SCORE TABLES
-# Two rows of two at the strip's east end: the south row R0 and the north row MX, so that every table's pins face
-# a band of the strip, with the set gaps between the columns and between the rows' blind edges.
+# Two rows of two at the strip's east end: the south row MX and the north row R0, so that every table's pins face
+# the channel between the rows, with the set gaps between the columns and between the rows.
 set tables {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $score_macro} {
@@ -187,7 +187,7 @@ if {[llength $tables] != 4} {
         set box [$inst getBBox]
         set row [expr {[$box yMin] < $middle ? "south" : "north"}]
         dict lappend rows $row $inst
-        set orientation [expr {$row eq "south" ? "R0" : "MX"}]
+        set orientation [expr {$row eq "south" ? "MX" : "R0"}]
         if {[$inst getOrient] ne $orientation} {
             miss "score table [$inst getName] in the $row row is [$inst getOrient], not $orientation"
         }

@@ -48,11 +48,12 @@ foreach {name x y orientation} $partition_places {
 }
 
 # SCORE TABLES
-# A block of two rows of two at the strip's east end, beside the east column. The south row is R0 with its pins
-# facing south, the north row MX with its pins facing north, so each row's pins face a band of logic and the rows'
-# blind edges face each other. The strip west of the block keeps every layer free for the nets that run between
-# its north and south halves, the west partitions' pins among them. A single row across the strip left only its
-# three 40 um gaps and TopMetal1 for those nets, and global routing overflowed over it (top-route-1).
+# A block of two rows of two at the strip's east end, beside the east column. The south row is MX and the north
+# row R0, so all their pins face a channel between the rows that opens west into the scorer's region, and the
+# tables' buses stay out of the bands that carry the buses to the east partitions. The strip west of the block
+# keeps every layer free for the nets between its halves and to the west partitions' pins. A single row across
+# the strip left only its gaps and TopMetal1 for those nets (top-route-1), and pins facing the bands overflowed
+# the north band at the block's corner (top-route-4).
 set tables {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $score_macro} {
@@ -75,10 +76,10 @@ set table_south [snap [expr {$strip_middle - $table_row_gap / 2.0 - $table_heigh
 set table_north [snap [expr {$strip_middle + $table_row_gap / 2.0}] $row_height]
 set east_column_x [snap [expr {$table_west + $table_width + $table_gap}] $site_width]
 set table_places [list \
-    [lindex $tables 0] $table_west $table_south R0 \
-    [lindex $tables 1] $east_column_x $table_south R0 \
-    [lindex $tables 2] $table_west $table_north MX \
-    [lindex $tables 3] $east_column_x $table_north MX]
+    [lindex $tables 0] $table_west $table_south MX \
+    [lindex $tables 1] $east_column_x $table_south MX \
+    [lindex $tables 2] $table_west $table_north R0 \
+    [lindex $tables 3] $east_column_x $table_north R0]
 foreach {name x y orientation} $table_places {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }
@@ -92,8 +93,8 @@ foreach inst [$block getInsts] {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
-# The rows left between the tables, in the gap between the two columns and between the two rows, are removed:
-# they are too narrow for a TopMetal1 strap of each net and no table pin faces them.
+# The rows left in the gap between the two columns are removed: they are too narrow for a TopMetal1 strap of each
+# net and no table pin faces them. The channel between the rows keeps its rows for the tables' buffers.
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box xMin] >= [um [expr {$table_west - $macro_halo}]] && [$box xMax] <= [um [expr {$table_east + $macro_halo}]]
@@ -247,13 +248,13 @@ hold_in_region ahb_slave \
     [list [list $column_west [expr {$core_top - $ahb_region_height}] [expr {$die_width - $core_margin}] $core_top]] \
     $ahb_unit_patterns
 # The scorer and the register block share a region west of the tables, from the west registers to the tables and
-# a little taller than the two rows. The bands north and south of it stay free for the buses to the east
-# partitions and their repeaters. The placers keep other cells out of a region, and a region across the strip's
-# full height stopped legalization (DPL-0017). A region 1,300 um wide and as tall as the rows held its cells at
-# 72.5% and detailed routing did not converge in it (top-route-2).
+# as tall as the block, so that the bands north and south of it stay free for the buses to the east partitions
+# and their repeaters. The placers keep other cells out of a region, and a region across the strip's full height
+# stopped legalization (DPL-0017). A region 1,300 um wide held its cells at 72.5% and detailed routing did not
+# converge in it (top-route-2).
 hold_in_region scorer_registers \
-    [list [list [expr {$strip_west + $macro_halo}] [expr {$table_south - $macro_halo - $scorer_band_share}] \
-        [expr {$table_west - $macro_halo}] [expr {$table_top + $macro_halo + $scorer_band_share}]]] \
+    [list [list [expr {$strip_west + $macro_halo}] [expr {$table_south - $macro_halo}] \
+        [expr {$table_west - $macro_halo}] [expr {$table_top + $macro_halo}]]] \
     $strip_unit_patterns
 
 # CHECKPOINT

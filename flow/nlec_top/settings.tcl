@@ -37,8 +37,7 @@ set edge_margin 20.0
 set core_margin 10.0
 
 set table_gap 40.0                      ;# between the two columns of score tables
-set table_row_gap 20.0                  ;# between the blind edges of the two rows
-set scorer_band_share 30.0              ;# of each band that the scorer's region takes
+set table_row_gap 100.0                 ;# the channel between the rows that the tables' pins face
 set macro_halo 8.0
 set row_min_width 20.0
 set west_region_width 100.0
