@@ -28,6 +28,57 @@ proc cell_masters {} {
     return $masters
 }
 
+# The router reads some of its own wires back as non-orthogonal (DRT-1010) and stops. They are its jogs onto pins
+# off its tracks: the top's pins and those of the partitions and tables. Every net on such a pin loses its wires
+# before the router runs, and a net that it still stops on loses them too.
+proc pin_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        set on_pin [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set on_pin 1
+                break
+            }
+        }
+        if {$on_pin} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+proc route_again {} {
+    set block [ord::get_db_block]
+    set nets [pin_nets]
+    foreach net $nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "[llength $nets] nets on pins off the tracks routed again"
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        set command [list detailed_route -output_drc $::report_dir/6_4_eco_drc.rpt \
+            -droute_end_iter $::route_end_iteration -verbose 1]
+        set failed [catch {tee -variable output $command} message]
+        if {!$failed} {
+            return
+        }
+        set names [lmap {match name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $output] {set name}]
+        set names [lsort -unique $names]
+        if {![llength $names]} {
+            error $message
+        }
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "detailed route stopped on [llength $names] nets read as non-orthogonal, routed again without their wires"
+    }
+    error "detailed route stopped three times"
+}
+
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
     set hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]], \
@@ -78,7 +129,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     puts "eco round $round: [llength $changed] cells changed, [dict size $nets] nets routed again"
     global_route -end_incremental -congestion_report_file $report_dir/6_4_eco_congestion.rpt
-    detailed_route -output_drc $report_dir/6_4_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+    route_again
 
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $build_dir/6_4_eco_round.spef
@@ -92,7 +143,7 @@ set antenna_round 0
 while {[check_antennas] && $antenna_round < $antenna_iterations} {
     repair_antennas $antenna_cell
     supply_connections
-    detailed_route -output_drc $report_dir/6_4_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+    route_again
     incr antenna_round
 }
 check_antennas -report_file $report_dir/6_4_eco_antennas.txt
