@@ -18,7 +18,8 @@ puts "routed, before repair:\n$before"
 # Each round resizes and buffers on the extracted wires, then routes again only what changed. Pin swaps, gate
 # cloning and buffer removal are left out, because they rewire cells whose master stays the same, and those nets
 # would keep stale wires.
-set eco_rounds 2
+# The stage stays off (no round) until a full route again is seen to close the routed misses.
+set eco_rounds 0
 set eco_setup_margin 0.03
 proc cell_masters {} {
     set masters {}
@@ -28,55 +29,18 @@ proc cell_masters {} {
     return $masters
 }
 
-# The router reads some of its own wires back as non-orthogonal (DRT-1010) and stops. They are its jogs onto pins
-# off its tracks: the top's pins and those of the partitions and tables. Every net on such a pin loses its wires
-# before the router runs, and a net that it still stops on loses them too.
-proc pin_nets {} {
-    set nets {}
+# The router reads some of its own wires back as non-orthogonal (DRT-1010) and stops, on jogs onto pins off its
+# tracks. With those nets' wires taken up it ran, but read the remaining wires with about 260,000 faults that it
+# did not reduce (top-route-5). So every signal wire is taken up, and the router starts again from the guides.
+proc route_again {} {
+    set count 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-        set on_pin [llength [$net getBTerms]]
-        foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] isBlock]} {
-                set on_pin 1
-                break
-            }
-        }
-        if {$on_pin} {
-            lappend nets $net
-        }
-    }
-    return $nets
-}
-
-proc route_again {} {
-    set block [ord::get_db_block]
-    set nets [pin_nets]
-    foreach net $nets {
         odb::dbWire_destroy [$net getWire]
+        incr count
     }
-    puts "[llength $nets] nets on pins off the tracks routed again"
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        set command [list detailed_route -output_drc $::report_dir/6_4_eco_drc.rpt \
-            -droute_end_iter $::route_end_iteration -verbose 1]
-        set failed [catch {tee -variable output $command} message]
-        if {!$failed} {
-            return
-        }
-        set names [lmap {match name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $output] {set name}]
-        set names [lsort -unique $names]
-        if {![llength $names]} {
-            error $message
-        }
-        foreach name $names {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        puts "detailed route stopped on [llength $names] nets read as non-orthogonal, routed again without their wires"
-    }
-    error "detailed route stopped three times"
+    puts "$count nets routed again from their guides"
+    detailed_route -output_drc $::report_dir/6_4_eco_drc.rpt -droute_end_iter $::route_end_iteration -verbose 1
 }
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -139,8 +103,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 file delete $build_dir/6_4_eco_before.spef $build_dir/6_4_eco_round.spef
 
 # ANTENNAS
+# Only a round that routed again can need a repair, and it leaves the global route that repair_antennas reads.
 set antenna_round 0
-while {[check_antennas] && $antenna_round < $antenna_iterations} {
+while {$round > 1 && [check_antennas] && $antenna_round < $antenna_iterations} {
     repair_antennas $antenna_cell
     supply_connections
     route_again
