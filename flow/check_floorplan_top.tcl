@@ -280,15 +280,66 @@ foreach net [$block getNets] {
             }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[overlaps $shape $kx0 $ky0 $kx1 $ky1]} {
-                miss "signal net [$net getName] is routed through the fuse keep-out"
-                break
+}
+
+# ROUTED WIRES
+# Signal wires are read from the DEF that the flow writes beside a routed database, because OpenROAD's Tcl has no
+# reader for a net's wire shapes. No point of a wire may lie in the fuse keep-out, which sits in the die's corner so
+# that a wire entering it has a point inside, and no wire may run above the top signal layer.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set wire_points 0
+if {$routed} {
+    set def_file [file rootname $::env(ODB)].def
+    if {![file exists $def_file]} {
+        error "routed database without its DEF $def_file"
+    }
+    set limit_level [[$tech findLayer $signal_layer_limit] getRoutingLevel]
+    set def [open $def_file]
+    set in_nets 0
+    set net ""
+    set reported {}
+    while {[gets $def line] >= 0} {
+        if {!$in_nets} {
+            set in_nets [regexp {^NETS } $line]
+            continue
+        }
+        if {[regexp {^END NETS} $line]} break
+        if {[regexp {^\s*- (\S+)} $line -> name]} {
+            set net $name
+        }
+        if {![regexp {(?:ROUTED|NEW|FIXED|COVER) (\S+)(.*)} $line -> layer_name rest]} continue
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            error "$def_file: unknown layer $layer_name on net $net"
+        }
+        if {[$layer getRoutingLevel] > $limit_level && ![dict exists $reported $net]} {
+            miss "net $net has a wire on $layer_name"
+            dict set reported $net 1
+        }
+        regsub {RECT.*} $rest {} rest
+        set x ""
+        set y ""
+        foreach {-> px py} [regexp -all -inline {\(\s*(\S+)\s+(\S+)[^)]*\)} $rest] {
+            if {$px ne "*"} {set x $px}
+            if {$py ne "*"} {set y $py}
+            incr wire_points
+            if {$x > $kx0 && $x < $kx1 && $y > $ky0 && $y < $ky1 && ![dict exists $reported $net]} {
+                miss "signal net $net is routed through the fuse keep-out"
+                dict set reported $net 1
             }
         }
     }
+    close $def
+    if {!$in_nets || !$wire_points} {
+        error "$def_file: no routed wires read"
+    }
+    puts "routed wires: $wire_points points read from [file tail $def_file]"
 }
 
 # PINS
@@ -347,14 +398,6 @@ set limit_level [[$tech findLayer $signal_layer_limit] getRoutingLevel]
 foreach net [$block getNets] {
     set supply [expr {[$net getSigType] in {POWER GROUND}}]
     set wire [$net getWire]
-    if {!$supply && $wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit_level} {
-                miss "net [$net getName] has a wire on [[$shape getTechLayer] getName]"
-                break
-            }
-        }
-    }
     if {!$supply} {
         foreach swire [$net getSWires] {
             foreach shape [$swire getWires] {
