@@ -34,15 +34,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the top's three chains are stitched by placement in the flow"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave takes SEQ and NONSEQ alike, so only htrans[1] tells an active transfer from IDLE and BUSY"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.cross_req", "u_regs.cross_ack"]
+from = ["u_ahb.cross_req_reg", "u_regs.cross_ack_reg"]
 reason = "four-phase request and acknowledge between the fabric and core clocks"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.cross_addr", "u_ahb.cross_write", "u_ahb.cross_wdata", "u_regs.cross_rdata", "u_regs.cross_error"]
+from = ["u_ahb.cross_addr[*]_reg", "u_ahb.cross_write_reg", "u_ahb.cross_wdata[*]_reg", "u_regs.cross_rdata[*]_reg",
+    "u_regs.cross_error_reg"]
 reason = "held address, write data and read data, loaded only while the handshake is idle and taken after the synchronized request or acknowledge"
 
 [[crossing]]

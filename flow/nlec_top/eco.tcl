@@ -7,7 +7,10 @@ load_top_stage $build_dir/6_3_drt.odb $flow_sdc {slow fast}
 set block [ord::get_db_block]
 
 # PARASITICS
-# Repair starts from the routed wires. The resizer estimates only the nets that it changes.
+# Repair starts from the routed wires. The resizer estimates only the nets that it changes. Extraction drops the
+# router's patches, so the database is written before each extraction, and the stage's database is the last
+# one written.
+write_db $build_dir/6_4_eco.odb
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_4_eco_before.spef
 read_spef $build_dir/6_4_eco_before.spef
@@ -94,6 +97,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     puts "eco round $round: [llength $changed] cells changed, [dict size $nets] nets routed again"
     global_route -end_incremental -congestion_report_file $report_dir/6_4_eco_congestion.rpt
     route_again
+    write_db $build_dir/6_4_eco.odb
 
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $build_dir/6_4_eco_round.spef
@@ -109,6 +113,7 @@ while {$round > 1 && [check_antennas] && $antenna_round < $antenna_iterations} {
     repair_antennas $antenna_cell
     supply_connections
     route_again
+    write_db $build_dir/6_4_eco.odb
     incr antenna_round
 }
 check_antennas -report_file $report_dir/6_4_eco_antennas.txt
@@ -129,4 +134,4 @@ puts $summary [format "%-22s %d" antenna_rounds $antenna_round]
 close $summary
 puts [exec cat $report_dir/6_4_eco.txt]
 
-write_stage $build_dir 6_4_eco
+write_sdc $build_dir/6_4_eco.sdc
