@@ -21,8 +21,8 @@ puts "routed, before repair:\n$before"
 # Each round resizes and buffers on the extracted wires, then routes again only what changed. Pin swaps, gate
 # cloning and buffer removal are left out, because they rewire cells whose master stays the same, and those nets
 # would keep stale wires.
-# The stage stays off (no round) until a full route again is seen to close the routed misses.
-set eco_rounds 0
+# One round with a full route again took the routed top from -0.272 ns to -0.023 ns at slow (top-route-5).
+set eco_rounds 1
 set eco_setup_margin 0.03
 proc cell_masters {} {
     set masters {}
@@ -112,7 +112,7 @@ set antenna_round 0
 while {$round > 1 && [check_antennas] && $antenna_round < $antenna_iterations} {
     repair_antennas $antenna_cell
     supply_connections
-    route_again
+    detailed_route -output_drc $report_dir/6_4_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
     write_db $build_dir/6_4_eco.odb
     incr antenna_round
 }
