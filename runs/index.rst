@@ -109,6 +109,67 @@ the banks. The records beside this file give cause and fix.
      -
      -
 
+   * - top-place-3
+     - nlec_top
+     - cecc210
+     - placement, two rows of tables
+     - +0.019
+     - 0
+     -
+     -
+     -
+     -
+   * - top-route-2
+     - nlec_top
+     - a933aec
+     - detailed route, stopped in the third iteration
+     - -0.646 (global route)
+     -
+     -
+     - 0
+     - 7,431 (router)
+     -
+   * - top-route-3
+     - nlec_top
+     - 5ffdcad
+     - detailed route, stopped in the 20th iteration
+     - -0.024 (global route)
+     - -0.048
+     - -0.006 (global route)
+     - 0
+     - 189 (router)
+     -
+   * - top-route-4
+     - nlec_top
+     - 51e3c76
+     - global route, not converged
+     -
+     -
+     -
+     - 165
+     -
+     -
+   * - top-route-5
+     - nlec_top
+     - bb779b1
+     - routed, extracted (flow)
+     - -0.272
+     - -6.09
+     - +0.022
+     - 0
+     - 0 (router)
+     -
+   * - signoff-1
+     - both
+     - bb779b1, clean checkout
+     - GDS and sign-off, partition PASS, top FAIL
+     - -0.383 (top, sign-off)
+     -
+     - +0.049 (top, sign-off)
+     - 0
+     - 23,981 (top, sign-off)
+     - 364,170 (top)
+
 Records:
 
 - first_synthesis.rst: the first synthesis and the choice of three lanes.
@@ -116,3 +177,5 @@ Records:
 - port_route_2.rst: the slew and scan-chain fixes, and the partition's second sign-off run.
 - top_place_1.rst: the top's placement, the partition answers that broke its budget, and the later regression (top-place-2).
 - top_route_1.rst: the top's clock tree and a global route that did not converge, with the cause.
+- top_route_2.rst: the floorplan rework of the top, its four routing passes and the routed repair.
+- signoff_1.rst: make signoff from a clean checkout, with both levels' verdicts and the own checks.
