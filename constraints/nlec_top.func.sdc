@@ -16,8 +16,10 @@ if {![info exists ::flow_scan_enable_free]} {
     # Functional operation holds scan shift off.
     set_case_analysis 0 [get_ports scan_en]
 }
-# Functional operation holds test mode off, so the internal resets come from their synchronizers.
-set_case_analysis 0 [get_ports scan_mode]
+if {![info exists ::flow_scan_enable_free]} {
+    # Functional operation holds test mode off, so the internal resets come from their synchronizers.
+    set_case_analysis 0 [get_ports scan_mode]
+}
 
 # DRIVERS AND LOADS
 set west_inputs [get_ports {p*_tx_code[*] p*_tx_valid p*_err_data[*] p*_err_valid}]
