@@ -82,5 +82,26 @@ A repair on the extracted wires changed 84 cells and 148 nets. Routing only thos
 - With the wires of the 1,975 nets on such pins taken up, it ran, but read the remaining wires with 267,625 faults
   and still had 262,641 after its first iteration. That run was stopped.
 
-The committed ECO stage therefore takes every signal wire up and routes again from the guides, and runs no round
-until that is seen to close the misses.
+The ECO stage therefore takes every signal wire up and routes again from the guides. On the same routed top, in
+a build of its own, one round so routed all 23,360 signal nets without a fault and read:
+
+.. code-block:: text
+
+   eco round 1, routed:
+   setup_wns_slow_ns      -0.023
+   setup_tns_slow_ns      -0.023
+   hold_wns_slow_ns       0.236
+   hold_wns_fast_ns       0.046
+
+The stage runs that one round since 7c70ab8. The make signoff run of bb779b1 (signoff-1) had the stage off, so
+its top carries the -0.27 ns of top-route-5, and no sign-off run has seen the repaired top yet.
+
+Trial of the electrical fixes (top-route-6)
+-------------------------------------------
+
+A build of its own took three changes for the electrical faults of signoff-1: a region for the capture flops and
+their gates in the tables' channel, a split of every clock net over 8 loads after the tree, and ``scan_mode``
+left free in the flow. It placed at WNS +0.002 ns and read -0.165 ns after the tree, where no clock net had more
+than 8 loads, so the split did nothing. Global routing then ran its overflow iterations (19 of 50 when it was
+stopped) instead of ending clean, so the capture region is not in the flow. Only ``scan_mode`` left free was
+kept (commit after 7c70ab8), placed but not routed.

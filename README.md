@@ -7,33 +7,50 @@ active product terms of its last 14 transmit codes and adapts their coefficients
 scorer promotes strong terms from the pool of 665. The design is four copies of one hardened port partition
 (`nlec_port`) and a shared top (`nlec_top`) with the AHB-Lite register block, the scorer and 16 SRAMs in all.
 
-![routed port partition](runs/images/nlec_port.png)
+![routed top](runs/images/nlec_top.png)
+
+The routed top of run signoff-1: the four partitions, the strip with the score tables at its east end facing
+the channel between their rows, and the east column with the AHB slave and the fuse keep-out at its south end.
 
 ## Targets and results
 
+Figures come from run signoff-1 (`make signoff` from a clean checkout of bb779b1, runs/signoff_1.rst) unless the
+run column names another.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 7.5 ns at slow with 5% OCV, both modes | setup +0.005 ns, hold +0.068 ns at slow and +0.041 ns at fast (sign-off) | port-route-2 |
-| core clock, top | 7.5 ns at slow | placed WNS -0.244 ns at 9f60224, -0.472 ns with the current flow (target -0.375); -1.063 ns after the clock tree; not routed | top-place-1, top-place-2, top-route-1 |
+| core clock, partition | 7.5 ns at slow with 5% OCV, both modes | setup +0.005 ns, hold +0.068 ns at slow and +0.041 ns at fast (sign-off) | signoff-1 |
+| core clock, top | 7.5 ns at slow | placed WNS +0.013 ns (target -0.375 ns); routed setup -0.383 ns at slow in sign-off (79 endpoints, the east tables' read data into the capture flops), hold met | top-route-5, signoff-1 |
 | replica interval | 16 cycles | 16 | bench workload, CI |
-| latency, transmit to replica | 36 cycles or fewer, equal on every port | 30, spread 0 on RTL; 30, spread 0 on both levels' synthesized netlists | bench workload; check-gates-top |
-| partition size | about 19,000 cells (ceiling 38,000) | 29,734 cells, 3,246 flops, 3 banks (three lanes) | port-route-2 |
-| top size | about 11,000 cells of its own (ceiling 22,000) | 15,651 cells with 4 score tables, ABC buffers included | top-place-1 |
-| partition utilization | 54% | 53.2% placed, 56.3% routed | port-route-2 |
-| plain channels | 40 um or less | 39.84 um | top-place-1 |
-| fuse keep-out | no cell, SRAM, signal wire or via | none found by the floorplan check on the placed top | top-place-1 |
-| partition DRC and LVS | clean | no DRC marker, LVS clean | port-route-2 |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.036% (VDD) at 31.8 mW; top not measured | port-route-2 |
-| coverage | 90% of lines and branches | 99.2% and 98.2% | bench |
+| latency, transmit to replica | 36 cycles or fewer, equal on every port | 30, spread 0 on RTL and on both levels' final netlists | bench workload; check-gates-top in signoff-1 |
+| partition size | about 19,000 cells (ceiling 38,000) | 29,734 cells, 3,246 flops, 3 banks (three lanes) | signoff-1 |
+| top size | about 11,000 cells of its own (ceiling 22,000) | within the ceiling (sign-off size passes) | signoff-1 |
+| partition utilization | 54% | 53.2% placed (own check), 56.3% routed | signoff-1 |
+| plain channels | 40 um or less | 39.84 um | signoff-1 |
+| fuse keep-out | no cell, SRAM, signal wire or via | none found by the floorplan check on the routed top of signoff-1 (the check stopped on a script fault in that run and was run again, corrected, on its database) | signoff-1 |
+| TopMetal2 spacing (TM2.bR) | 5 um between lines wider than 5 um | 10.000 um at the closest, no violation (own check on the top's GDS) | signoff-1 |
+| partition DRC and LVS | clean | no DRC marker, LVS clean | signoff-1 |
+| top LVS | clean | one VDD to VSS short at the west registers (Metal5, x 25 um) | signoff-1 |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.036% at 31.8 mW; top passes sign-off's ir | signoff-1 |
+| coverage | 90% of lines and branches | 99.1% and 97.6% | signoff-1 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | CI |
 
-Figures name the run that made them, and runs/ holds the records. The design is not signed off. The partition
-goes to GDS and gives SIGNOFF PASS (run port-route-2: 30 checks passed, frozen, rebuilt, levels and faults not
-applicable), though the project's own utilization and shift-budget targets are still open for it; the
-top is placed and clock-tree built, but its global routing did not converge (the row of score tables blocks the
-strip's vertical tracks, runs/top_route_1.rst), so its routing, extraction, flat timing, power and IR drop have
-not run. Every open item is listed with its figure
-in signoff/pending.
+The design is not signed off. The partition gives SIGNOFF PASS. The top is routed and streamed to GDS, and its
+sign-off fails on setup (-0.383 ns), electrical limits (the tables' read outputs loaded with up to 102 fF
+against 64 fF, four clock buffers with 16 loads, `scan_mode` unbuffered with a 4.3 ns slew), routing and LVS
+(one VDD to VSS short on Metal5 at the west registers, and minimum-area faults from patches that the ECO stage's
+extraction dropped), crossings (entries named without the netlist's `_reg`) and one unread input
+(`htrans[0]`). Every open item is listed with its figure in signoff/pending. Commits after bb779b1 correct the
+crossing names, the unread input and the ECO stage's patches, turn on one ECO round (which took the same routed
+top from -0.272 ns to -0.023 ns at slow in a build of its own, runs/top_route_2.rst) and buffer the `scan_mode`
+tree; none of them has been through sign-off. The capture flops' loads on the tables and the clock buffers with
+16 loads are not mended.
+
+## RTL freeze
+
+The RTL is frozen at c88c7b5. The partition's outline is 1,632.48 x 956.34 um, from 54% utilization of its
+synthesized cells and banks, and the die is 3,664.80 x 2,452.68 um. A later RTL change needs a reason from a
+report, a review finding or a failing test.
 
 ## Layout of the repository
 
@@ -51,8 +68,8 @@ in signoff/pending.
 
 ## Tools
 
-The project needs the installed `signoff` command (the sign-off), Yosys with read_slang, OpenROAD, Verilator,
-Python 3, jq, and the IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow's platform files in `$FLOW_HOME`.
+The project needs the installed `signoff` command (the sign-off), Yosys with read_slang, OpenROAD, KLayout with
+its Python module, Verilator, Icarus Verilog, Python 3, jq, and the IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow's platform files in `$FLOW_HOME`.
 
 ## Use
 
@@ -65,6 +82,8 @@ Python 3, jq, and the IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow's pla
 | `make pictures` | the layout pictures in runs/images |
 | `signoff run signoff/nlec_port.toml` | the partition's sign-off (`nlec_top.toml` for the top) |
 | `make top` | the top from synthesis to placement, on the partition's abstract |
+| `make top-final` | the top through clock tree, routing, the routed repair and fill to `build/nlec_top/6_final.gds` |
+| `make signoff` | both levels rebuilt to GDS, `signoff run` on each, and the project's own checks, with a summary in `build/signoff/summary.txt` |
 | `make port-abstract` | the partition's LEF and one Liberty view per corner |
 
 The test command is `.ci/run`.
