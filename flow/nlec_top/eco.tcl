@@ -50,11 +50,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
     set hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]], \
         [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]])}]
-    if {$setup >= $eco_setup_margin && $hold >= 0.0} break
+    # The first round always runs, for its electrical repair.
+    if {$setup >= $eco_setup_margin && $hold >= 0.0 && $round > 1} break
     puts [format "eco round %d: setup %.3f ns, hold %.3f ns" $round $setup $hold]
 
     set old_masters [cell_masters]
     global_route -start_incremental
+    # The tables' read outputs drove up to 102 fF of routed wire against their 64 fF limit (signoff-1).
+    repair_design
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
         -skip_buffer_removal
     repair_timing -hold -hold_margin $hold_margin
