@@ -169,6 +169,16 @@ the banks. The records beside this file give cause and fix.
      - 0
      - 23,981 (top, sign-off)
      - 364,170 (top)
+   * - top-route-7
+     - nlec_top
+     - the ECO round with electrical repair, scan_mode free
+     - routed and repaired, final stage stopped (DPL-0033)
+     - -0.111 (flow, after the ECO round)
+     - -0.256
+     - +0.052
+     - 0
+     - 0 (router)
+     -
 
 Records:
 

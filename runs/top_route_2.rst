@@ -105,3 +105,14 @@ left free in the flow. It placed at WNS +0.002 ns and read -0.165 ns after the t
 than 8 loads, so the split did nothing. Global routing then ran its overflow iterations (19 of 50 when it was
 stopped) instead of ending clean, so the capture region is not in the flow. Only ``scan_mode`` left free was
 kept (commit after 7c70ab8), placed but not routed.
+
+Routed top at the flow's head (top-route-7)
+-------------------------------------------
+
+The committed flow after signoff-1 (scan_mode free, the ECO round with its electrical repair) was run once more in
+the project's own build. Extracted after detailed routing it read setup -0.188 ns at slow and hold +0.052 ns at
+fast. The ECO round found 86 capacitance faults, changed 45 cells, routed all 23,357 nets again and read
+-0.111 ns (TNS -0.256 ns); three antenna rounds followed, with no router fault at the end. The final stage then
+stopped in its placement check: the last antenna repair's diodes stood in or across the scorer's region without
+belonging to its group. Giving each diode the group of the region it stands in left three that straddle the
+region's edge (DPL-0033), so this top has no GDS and was not signed off.

@@ -7,7 +7,29 @@ load_top_stage $build_dir/6_4_eco.odb $flow_sdc {slow fast}
 set block [ord::get_db_block]
 
 # FILL
-# Plain fill cells only, because the kit's decap cells break M1.b.
+# Plain fill cells only, because the kit's decap cells break M1.b. The diodes of the last antenna repair stand
+# where the repair put them, so each belongs to the group of the region it stands in, or to none, or the
+# placement check fails on them.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $antenna_cell} continue
+    lassign [$inst getLocation] x y
+    set home NULL
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                set home [lindex [$region getGroups] 0]
+            }
+        }
+    }
+    if {[$inst getGroup] ne $home} {
+        if {[$inst getGroup] ne "NULL"} {
+            [$inst getGroup] removeInst $inst
+        }
+        if {$home ne "NULL"} {
+            $home addInst $inst
+        }
+    }
+}
 filler_placement $fill_cells
 supply_connections
 check_placement -verbose

@@ -43,7 +43,9 @@ extraction dropped), crossings (entries named without the netlist's `_reg`) and 
 (`htrans[0]`). Every open item is listed with its figure in signoff/pending. Commits after bb779b1 correct the
 crossing names, the unread input and the ECO stage's patches, turn on one ECO round (which took the same routed
 top from -0.272 ns to -0.023 ns at slow in a build of its own, runs/top_route_2.rst) and buffer the `scan_mode`
-tree; none of them has been through sign-off. The capture flops' loads on the tables and the clock buffers with
+tree; none of them has been through sign-off. At the flow's head the routed top reads -0.111 ns at slow after
+its ECO round, and its final stage stops on three antenna diodes that straddle the scorer region's edge (run
+top-route-7), so it has no GDS. The capture flops' loads on the tables and the clock buffers with
 16 loads are not mended.
 
 ## RTL freeze
