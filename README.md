@@ -24,14 +24,14 @@ run column names another.
 | replica interval | 16 cycles | 16 | bench workload, CI |
 | latency, transmit to replica | 36 cycles or fewer, equal on every port | 30, spread 0 on RTL and on both levels' final netlists | bench workload; check-gates-top in signoff-1 |
 | partition size | about 19,000 cells (ceiling 38,000) | 29,734 cells, 3,246 flops, 3 banks (three lanes) | signoff-1 |
-| top size | about 11,000 cells of its own (ceiling 22,000) | within the ceiling (sign-off size passes) | signoff-1 |
+| top size | about 11,000 cells of its own (ceiling 22,000) | 14,630 logic cells, 15,792 with buffers and ties (sign-off size passes) | signoff-1 |
 | partition utilization | 54% | 53.2% placed (own check), 56.3% routed | signoff-1 |
 | plain channels | 40 um or less | 39.84 um | signoff-1 |
 | fuse keep-out | no cell, SRAM, signal wire or via | none found by the floorplan check on the routed top of signoff-1 (the check stopped on a script fault in that run and was run again, corrected, on its database) | signoff-1 |
 | TopMetal2 spacing (TM2.bR) | 5 um between lines wider than 5 um | 10.000 um at the closest, no violation (own check on the top's GDS) | signoff-1 |
 | partition DRC and LVS | clean | no DRC marker, LVS clean | signoff-1 |
 | top LVS | clean | one VDD to VSS short at the west registers (Metal5, x 25 um) | signoff-1 |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.036% at 31.8 mW; top passes sign-off's ir | signoff-1 |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.036% at 31.8 mW; top 0.062% at 149.2 mW | signoff-1 |
 | coverage | 90% of lines and branches | 99.1% and 97.6% | signoff-1 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | CI |
 
