@@ -1,16 +1,29 @@
 Bus table
 =========
 
-Every long bus of ``nlec_top`` runs in the central strip between the four partitions, or in the east column. The
-partitions' pins all face the strip, so no bus crosses a partition and none needs a feedthrough. Buses to
-``u_port0`` and ``u_port2`` run in the band north of the score tables and reach the scorer through the gaps
-between the tables. Buses to ``u_port1`` and ``u_port3`` run in the band south of the tables, where the scorer,
-the register block and the partition answer registers are held. The AHB slave sits in the east column under the
-AHB pins, and only the held crossing bus runs from it to the register block.
+Every long bus of ``nlec_top`` runs in the central strip between the four partitions or in the east column. The
+partitions' pins all face the strip, so no bus needs to cross a partition. The strip holds the west-edge port
+registers at its west end, the score tables in a block of two rows at its east end, and between them the region
+of the scorer and the register block, as tall as the table block. That leaves a band of about 80 um along each
+partition row:
+
+- The port buses run from the west registers along the north band to ``u_port0`` and ``u_port2`` and along the
+  south band to ``u_port1`` and ``u_port3``.
+- The scorer and configuration buses leave the region into the north band for ``u_port0`` and ``u_port2`` and
+  into the south band for ``u_port1`` and ``u_port3``. The west partitions' pins lie straight above and below the
+  region, so their buses are the short ones.
+- Every table's pins face the 100 um channel between the two rows, which opens west into the scorer's region, so
+  the table buses stay out of the bands.
+- The AHB slave sits in the east column under the AHB pins. The held crossing bus runs down the column and west
+  along the north band to the register block. The scan buses take the same way from the north pins, and those of
+  the south partitions then cross the strip.
 
 Every bus is registered at both ends and no register stage is added on the way (``STATIONS`` = 0), so each bus
-has the whole top share of one core cycle. Outside the partition outlines the router may use Metal2 to TopMetal1
-for signals. TopMetal2 carries power only.
+has the whole top share of one core cycle. The top registers each partition answer (``cfg_ack``, ``cfg_err``,
+``cfg_rdata``, ``rsp_valid``, ``rsp_code``, ``rsp_free``) where it enters the top, in a flop of its own named
+after the pin. These answer registers are the answer buses' end points. They are top-level cells, which join the
+scorer's region only when placement leaves them near it, and one left outside is still the end point. Outside
+the partition outlines the router may use Metal2 to TopMetal1 for signals. TopMetal2 carries power only.
 
 Table
 -----
@@ -18,15 +31,17 @@ Table
 The table below is read from ``flow/bus/buses.csv``, which is also the input of the check. A row gives:
 
 - the bits of the bus, as partition or macro pins (``INSTANCE/PIN``), flop outputs, or top ports,
-- the far end: ``west pins`` and ``north pins`` are top ports on that edge, ``west registers``,
+- the far end. ``west pins`` and ``north pins`` are top ports on that edge, and ``west registers``,
   ``strip registers`` and ``AHB slave`` are the placement regions of the west-edge port registers, of the
   scorer and register block, and of the AHB slave,
 - the path, the layers, the stations and the feedthroughs,
-- the estimated length from the placed top, in mm. It is the half perimeter around the bit's two end points and
-  any register between them, for the longest bit of the bus.
+- the length in mm, which is the half perimeter around the bit's two end points and any register between them,
+  for the longest bit of the bus.
 
 For a west-edge bus the station count leaves out the port register next to the pin, which every ``pP_`` bit
-has. The width counts every pin, so ``htrans[0]``, which the AHB slave does not use, is included.
+has. The width counts every pin, so ``htrans[0]``, which the AHB slave does not use, is included, and so is
+``cfg_addr[11]``. The partition windows address 2,048 words, so the register block drives that bit low and
+synthesis holds it with a tie cell beside each partition.
 
 .. csv-table:: Long buses of the top
    :file: ../flow/bus/buses.csv
@@ -35,11 +50,16 @@ has. The width counts every pin, so ``htrans[0]``, which the AHB slave does not 
 
 Notes on the figures:
 
-- The port buses to the east partitions are about 3.2 mm, more than the 2.6 mm first estimated, because the
-  partitions' pins lie in the middle of their south edges. The flat timing run holds them to the 4.5 ns top share.
+- The port buses to the east partitions are about 3.2 mm, because they run the length of the north or south band
+  to pins in the middle of the partitions' edges. The flat timing run holds them to the 4.5 ns top share.
+- The crossing buses are about 3 mm, from the north end of the east column to the register block. Their address
+  and data are held stable through a transfer, so they are bounded as clock-domain crossings rather than timed
+  in one core cycle.
 - The scan buses reach from the north pins over the east column to each partition. They carry no register and are
   timed only in ``shift``, at 50 ns.
-- The longest score table buses run from the scorer's registers to ``u_table0`` at the west end of the row.
+- The configuration request and command buses share most of their bits between the four partitions (address,
+  data, lane, delays), so one net fans out from the scorer's region to all four. Some of those bits reach the east
+  partitions over the tables on the upper layers or through the table channel rather than along a band.
 
 Check
 -----
@@ -55,7 +75,9 @@ Check
    * - width
      - the signals match exactly the stated number of pins, each connected
    * - end points
-     - every bit reaches the far end through buffers only, and the anchor lies in its own region
+     - every bit reaches the far end through buffers only, and the anchor lies in its own region. A partition
+       answer ends at its answer register, wherever that is placed, and a constant bit at its tie cell, which the
+       result names
    * - stations
      - the flops passed on the way, less the port register of a west-edge bus, equal the stated count
    * - feedthrough pins
@@ -67,8 +89,10 @@ Check
    * - length
      - the placed length is within 25% or 0.2 mm of the stated one
 
-On a placed top the last two routing items are reported as not checked, and they are not counted as passed. The
-check ends with a line ``N passed, M failed, K not checked`` and exits non-zero on any miss.
+The antenna diodes that global routing puts beside the partition pins and their loads are not part of a bus. The
+wires are read from the database with its own wire decoder, segment by segment. On a placed top the two routing
+items are reported as not checked, and they are not counted as passed. The check ends with a line
+``N passed, M failed, K not checked`` and exits non-zero on any miss.
 
 ``make test-check-bus-table`` runs the check on ``tests/cases/bus_wrong_width.csv``, a copy of the table with
 the width of ``transmit 2`` set to 10 and the stations of ``command 1`` set to 1, and requires both misses.
@@ -76,25 +100,57 @@ the width of ``transmit 2`` set to 10 and the stations of ``command 1`` set to 1
 Results
 -------
 
-On the placed top (``5_place.odb``), before the top was routed:
+We ran the check on the placed top and on the routed top after its ECO round (``6_4_eco.odb``, the database that
+the final stage fills). The lengths in the table are from the routed top.
 
 .. list-table::
    :header-rows: 1
 
-   * - table
+   * - database
+     - table
      - passed
      - failed
      - not checked
-   * - ``flow/bus/buses.csv``
+   * - ``5_place.odb``
+     - ``flow/bus/buses.csv``
      - 220
      - 0
      - 88 (layers and wire shapes of 44 buses)
-   * - ``tests/cases/bus_wrong_width.csv``
+   * - ``5_place.odb``
+     - ``tests/cases/bus_wrong_width.csv``
      - 218
      - 2
      - 88
+   * - ``6_4_eco.odb``
+     - ``flow/bus/buses.csv``
+     - 303
+     - 5
+     - 0
+   * - ``6_4_eco.odb``
+     - ``tests/cases/bus_wrong_width.csv``
+     - 301
+     - 7
+     - 0
 
-The layers and feedthrough shapes are not yet checked. They will be once the routed top exists.
+Widths, end points, stations, feedthrough pins, layers and lengths all pass on the routed top. No bus has a
+station, no bus meets a partition pin but its own, and the buses use Metal2 to TopMetal1.
+
+The five misses are wire shapes inside ``u_port2``'s outline:
+
+.. code-block:: text
+
+   MISS  crossing request: feedthrough shapes, 10 nets inside a partition, for example {u_regs/net3837 in u_port2} ...
+   MISS  crossing answer: feedthrough shapes, 5 nets inside a partition, for example {u_ahb/net3381 in u_port2} ...
+   MISS  scan 0: feedthrough shapes, 5 nets inside a partition, for example {net5998 in u_port2} ...
+   MISS  scan 2: feedthrough shapes, 1 nets inside a partition, for example {net6481 in u_port2}
+   MISS  scan 3: feedthrough shapes, 2 nets inside a partition, for example {net5599 in u_port2} {net6463 in u_port2}
+
+These buses run down the west edge of the east column, and the router put parts of them on Metal2 to Metal4 up
+to 8 um inside ``u_port2``'s east edge. The partition's abstract blocks every layer except in the margins of
+about 10 um along the three edges away from its pins, and the top floorplan blocks only Metal5 and TopMetal1 over
+the whole outline. Those margins are therefore open to the top's router on Metal1 to Metal4. The partition has
+no cell or wire there, so nothing is shorted, but the top's signals must stay outside the partition outlines.
+The misses stand until the top floorplan also blocks the lower layers in the partitions' margins.
 
 Flat timing
 -----------

@@ -169,6 +169,10 @@ proc is_flop {inst} {
     return [regexp {^sg13g2_s?dfr} [master_name $inst]]
 }
 
+proc is_tie {inst} {
+    return [regexp {^sg13g2_tie(hi|lo)$} [master_name $inst]]
+}
+
 proc signal_iterms {inst direction} {
     set found {}
     foreach iterm [$inst getITerms] {
@@ -183,9 +187,10 @@ proc signal_iterms {inst direction} {
 }
 
 # A walk follows one bit from its anchor through repeaters and through flops that only pass it on, and stops at a
-# top port, at logic, at a flop fed by logic (the bus's source) or at the first flop inside the far region. It
-# returns the far cells and ports, the flops passed, the nets crossed and the partition pins met.
-proc walk {net exclude direction stop_boxes} {
+# top port, at logic, at a flop fed by logic (the bus's source), at the first flop inside the far region or at the
+# register of a partition answer. It returns the far cells and ports, the flops passed, the nets crossed and the
+# partition pins met.
+proc walk {net exclude direction stop_boxes {answer ""}} {
     set state [dict create far {} passed {} nets {} partition_pins {}]
     set queue [list $net]
     set seen {}
@@ -215,6 +220,14 @@ proc walk {net exclude direction stop_boxes} {
             set pin [[$other getMTerm] getName]
             # Scan stitching is not part of a bus.
             if {$direction eq "forward" && $pin in {SCD SCE}} continue
+            # The diodes that global routing puts beside every partition pin and its loads pass nothing on.
+            if {[master_name $inst] eq $::antenna_cell} continue
+            # A constant bit (cfg_addr[11], for example) is driven by a tie cell of its own, not over the bus, so
+            # the walk ends there and the result names the cell.
+            if {$direction eq "back" && [is_tie $inst]} {
+                dict lappend state far [list tie $inst]
+                continue
+            }
             if {[is_repeater $inst]} {
                 foreach next [signal_iterms $inst [expr {$direction eq "back" ? "in" : "out"}]] {
                     lappend queue [$next getNet]
@@ -222,6 +235,14 @@ proc walk {net exclude direction stop_boxes} {
                 continue
             }
             set flop [expr {[is_flop $inst] && ($direction eq "back" || $pin eq "D")}]
+
+            # The top registers every partition answer where it enters, in a top-level flop named after the pin
+            # (cfg_rdata[N]_reg for cfg_rdata). That register is the bus's end point, as the table counts it,
+            # whether or not placement leaves it in the strip registers' region.
+            if {$flop && $answer ne "" && [regexp [format {^%s(\[[0-9]+\])*_reg$} $answer] [plain [$inst getName]]]} {
+                dict lappend state far [list answer $inst]
+                continue
+            }
             if {!$flop || ($stop_boxes ne "" && [inside {*}[centre $inst] $stop_boxes])} {
                 dict lappend state far [list cell $inst]
             } elseif {$direction eq "back" && ![walk_pure [$inst findITerm D]]} {
@@ -263,6 +284,54 @@ proc walk_pure {iterm} {
         set net [[lindex [signal_iterms $driver in] 0] getNet]
     }
     return 0
+}
+
+# WIRES
+# A net's wire is read with the database's own decoder. A path is a run of points on one layer, a via moves it to
+# the next layer, and a junction starts a branch at an earlier point. Each wire segment is returned with its layer,
+# and a via alone, on a pin for example, adds none.
+set wire_ops {}
+foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
+    dict set wire_ops [set odb::dbWireDecoder_$name] $name
+}
+
+proc wire_segments {wire} {
+    set segments {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer ""
+    set previous ""
+    set points {}
+    while {1} {
+        set op [dict get $::wire_ops [$decoder next]]
+        switch $op {
+            PATH - SHORT - VWIRE {
+                set layer [[$decoder getLayer] getName]
+                set previous ""
+            }
+            JUNCTION {
+                set layer [[$decoder getLayer] getName]
+                set previous [dict get $points [$decoder getJunctionValue]]
+            }
+            POINT - POINT_EXT {
+                set point [lrange [expr {$op eq "POINT" ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+                dict set points [$decoder getJunctionId] $point
+                if {$previous ne "" && $previous ne $point} {
+                    lappend segments [list $layer {*}$previous {*}$point]
+                }
+                set previous $point
+            }
+            VIA - TECH_VIA {
+                set layer [[$decoder getLayer] getName]
+                dict set points [$decoder getJunctionId] $previous
+            }
+            END_DECODE {
+                break
+            }
+        }
+    }
+    $decoder -delete
+    return $segments
 }
 
 # ANCHORS
@@ -366,6 +435,7 @@ foreach row $rows {
     set far_miss {}
     set anchor_miss {}
     set unused {}
+    set tied {}
     set station_counts {}
     set nets {}
     set foreign {}
@@ -399,7 +469,11 @@ foreach row $rows {
             if {[is_flop $inst]} {
                 set direction forward
             }
-            set state [walk [$object getNet] $object $direction $stop_boxes]
+            set answer ""
+            if {[dict exists $partitions [$inst getName]] && $direction eq "forward"} {
+                regsub {\[[0-9]+\]$} [[$object getMTerm] getName] "" answer
+            }
+            set state [walk [$object getNet] $object $direction $stop_boxes $answer]
         }
         lappend nets {*}[dict get $state nets]
 
@@ -408,7 +482,14 @@ foreach row $rows {
         set reached 0
         foreach entry [dict get $state far] {
             lassign $entry far_kind far_object
-            if {$far_kind eq "port"} {
+            if {$far_kind eq "tie"} {
+                set level [expr {[string match *tielo [master_name $far_object]] ? "low" : "high"}]
+                lappend tied "$name tied $level by [plain [$far_object getName]]"
+                set reached 1
+            } elseif {$far_kind eq "answer"} {
+                lappend points [centre $far_object]
+                set reached 1
+            } elseif {$far_kind eq "port"} {
                 lappend points [port_point $far_object]
                 set edge [port_edge $far_object]
                 if {[dict exists $pin_edges $far_name] && $edge eq [dict get $pin_edges $far_name]} {
@@ -477,6 +558,9 @@ foreach row $rows {
     if {[llength $unused]} {
         append text ", unloaded [join $unused {, }]"
     }
+    if {[llength $tied]} {
+        append text ", [join $tied {, }]"
+    }
     result $bus "end points" $ok $text
 
     # Stations
@@ -497,18 +581,17 @@ foreach row $rows {
     } else {
         set inside_shapes {}
         set layers {}
+        set inset [expr {round($outline_inset * $micron)}]
         foreach net $nets {
             set wire [$net getWire]
             if {$wire eq "NULL"} continue
-            foreach shape [$wire getShapes] {
-                if {![$shape isVia]} {
-                    dict set layers [[$shape getTechLayer] getName] 1
-                }
+            foreach segment [wire_segments $wire] {
+                lassign $segment layer x1 y1 x2 y2
+                dict set layers $layer 1
                 dict for {name inst} $partitions {
                     set box [$inst getBBox]
-                    set inset [expr {round($outline_inset * $micron)}]
-                    if {[$shape xMax] > [$box xMin] + $inset && [$shape xMin] < [$box xMax] - $inset
-                            && [$shape yMax] > [$box yMin] + $inset && [$shape yMin] < [$box yMax] - $inset} {
+                    if {max($x1, $x2) > [$box xMin] + $inset && min($x1, $x2) < [$box xMax] - $inset
+                            && max($y1, $y2) > [$box yMin] + $inset && min($y1, $y2) < [$box yMax] - $inset} {
                         lappend inside_shapes "[plain [$net getName]] in $name"
                     }
                 }

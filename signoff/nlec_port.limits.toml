@@ -25,3 +25,8 @@ uncertainty_ns = [0.05, 0.22]
 [[goal]]
 figure = "bench_replica_interval_cycles"
 max = 16
+
+# Outline at RTL freeze: 1,632.48 x 956.34 um, from 54% utilization of the synthesized cells and banks
+[[goal]]
+figure = "die_area_um2"
+max = 1561206

@@ -76,3 +76,8 @@ max = 36
 [[goal]]
 figure = "bench_max_latency_spread_cycles"
 max = 0
+
+# Die at RTL freeze: 3,664.80 x 2,452.68 um, four partition outlines with their channels, strip and east column
+[[goal]]
+figure = "die_area_um2"
+max = 8988582
