@@ -197,10 +197,14 @@ Top:
   (south-east) MX, so every partition's pin edge faces a central east-west strip of about 500 um.
 - The strip holds the west-edge port registers at its west end and the four score tables in a block of two rows
   of two at its east end, 40 um apart in each row, the block ending 20 um short of the east column. The south row
-  is MX and the north row R0, so every table's pins face a channel of 100 um between the rows, which opens west
+  is MX and the north row R0, so every table's pins face a channel of 120 um between the rows, which opens west
   into the region of the scorer and the register block. That region runs from the west registers to the tables
-  and is as tall as the block, which leaves bands of about 80 um north and south of it for the buses to the east
+  and is as tall as the block, which leaves bands of about 70 um north and south of it for the buses to the east
   partitions.
+- Each table's capture flops and their clock gate stand in the channel beside the table's own pins, and the
+  scorer takes the captured word on the next cycle. Held in the scorer's region, the east tables' read data ran
+  up to 1.6 mm, loaded the tables' outputs over their limit and missed setup. With the flops in a 100 um channel
+  global routing overflowed at the pin edges, so the channel is 120 um.
 - The strip west of the tables has no macro, so nets between the strip's north and south halves and the west
   partitions' pins cross it on every layer. No signal crosses the tables on TopMetal1, where their supply straps
   leave too little room. The planned single row of four tables filled the strip's width and left only its three
@@ -210,6 +214,8 @@ Top:
 - The east column holds the AHB slave at its north end under the AHB pins. A 300 um square keep-out at the
   south-east die corner holds the line driver's trim fuses: no cell, SRAM or signal wire enters it, and only
   TopMetal2 power crosses it, with no via inside it.
+- The partitions' abstract blocks every layer only over their core, so the top blocks Metal1 to Metal4 over each
+  outline too, but for a 2 um band along its edge, where the partition pins reach 1 um in.
 - The top routes signals on Metal1 to TopMetal1 outside the partition outlines. TopMetal2 carries power only, and
   its lines wider than 5 um keep 5 um apart where they run side by side for over 50 um (TM2.bR).
 

@@ -42,3 +42,10 @@ write_timing_model -library_name nlec_port_$corner -cell_name $design $abstract_
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $abstract_dir/nlec_port.lef
 }
+
+# CLOCK INSERTION
+# The mean clock arrival at the registers after the clock pin, from which the port budgets count. The top's tree
+# brings the pin this much ahead of the top's own registers.
+set insertion [open $abstract_dir/nlec_port_$corner.insertion w]
+puts $insertion [format "%.4f" [mean_clock_arrival core_clk]]
+close $insertion

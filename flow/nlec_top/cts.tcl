@@ -39,33 +39,9 @@ read_sdc_strict $flow_sdc
 estimate_parasitics -placement
 
 # PARTITION CLOCK PINS
-# The tree builder leaves the four partitions' clock pins up to 0.5 ns apart at the slow corner. Buffers ahead of
-# the early pins bring each within a step of the latest, so that every port sees its partition's flops at the same
-# time.
-set partitions {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $partition} {
-        lappend partitions [$inst getName]
-    }
-}
-set partitions [lsort $partitions]
-set latest 0.0
-foreach name $partitions {
-    set latest [expr {max($latest, [get_property [get_pins $name/clk] arrival_max_rise])}]
-}
-foreach name $partitions {
-    set pin_box [[[$block findInst $name] findITerm clk] getBBox]
-    set location [list [ord::dbu_to_microns [$pin_box xCenter]] [ord::dbu_to_microns [$pin_box yCenter]]]
-    set step 0
-    while {[get_property [get_pins $name/clk] arrival_max_rise] < $latest - $partition_clock_step && $step < 8} {
-        incr step
-        insert_buffer -load_pins [get_pins $name/clk] -buffer_cell $partition_clock_buffer -location $location \
-            -buffer_name ${name}_clock_delay$step -net_name ${name}_clock_delay$step
-        estimate_parasitics -placement
-    }
-    puts [format "%s: clock pin at %.3f ns after %d buffers" $name \
-        [get_property [get_pins $name/clk] arrival_max_rise] $step]
-}
+# The tree builder leaves the four partitions' clock pins up to 0.5 ns apart at the slow corner, and none where the
+# port budgets want it. Buffers ahead of each pin bring it to its target.
+align_partition_clocks delay {estimate_parasitics -placement}
 
 # TREE TAPS
 # Buffers of the ungated core tree that can take one more load under the fanout limit, with their place and late
@@ -199,6 +175,67 @@ foreach table $tables {
     estimate_parasitics -placement
     puts [format "%s: tap %s, lead %.3f ns" $name [$tap getName] [expr {$flop_arrival - [bank_arrival $name slow]}]]
     set taps [tree_taps]
+}
+supply_connections
+join_regions
+detailed_placement
+estimate_parasitics -placement
+
+# CLOCK FANOUT
+# The tree builder gave the root buffer of each capture gate's branch 16 loads, over the kit's fanout limit of 8,
+# which binds clocks too (signoff-1). The loads of a tree net over the limit are split among new buffers, up to 8
+# neighbours each, placed at their centre.
+proc split_clock_net {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
+        }
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set base [regsub -all {[^A-Za-z0-9_]} [$net getName] _]
+    set part 0
+    for {set first 0} {$first < [llength $loads]} {incr first $::cts_cluster_size} {
+        set members [lrange $loads $first [expr {$first + $::cts_cluster_size - 1}]]
+        set pins {}
+        set x_sum 0
+        set y_sum 0
+        foreach member $members {
+            lassign $member x y inst pin
+            lappend pins [get_pins "[$inst getName]/$pin"]
+            incr x_sum $x
+            incr y_sum $y
+        }
+        set location [list [ord::dbu_to_microns [expr {$x_sum / [llength $members]}]] \
+            [ord::dbu_to_microns [expr {$y_sum / [llength $members]}]]]
+        insert_buffer -load_pins $pins -buffer_cell $::clock_split_buffer -location $location \
+            -buffer_name ${base}_split$part -net_name ${base}_split$part
+        incr part
+    }
+}
+
+set split 1
+while {$split} {
+    set split 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ni $cts_buffers && $master ne "sg13g2_slgcp_1"} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            set count 0
+            foreach load [$net getITerms] {
+                incr count [$load isInputSignal]
+            }
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            if {$count > $cts_cluster_size && [llength [get_property $pin clocks]]} {
+                puts "[$net getName]: $count clock loads, split"
+                split_clock_net $net
+                set split 1
+            }
+        }
+    }
 }
 supply_connections
 join_regions

@@ -17,6 +17,7 @@ detailed_route -output_drc $report_dir/6_3_drt_drc.rpt -output_maze $report_dir/
 set round 0
 while {[check_antennas] && $round < $antenna_iterations} {
     repair_antennas $antenna_cell
+    legalize_diodes
     supply_connections
     detailed_route -output_drc $report_dir/6_3_drt_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
     incr round

@@ -56,6 +56,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
     set old_masters [cell_masters]
     global_route -start_incremental
+    align_partition_clocks eco${round}_ {}
     # The tables' read outputs drove up to 102 fF of routed wire against their 64 fF limit (signoff-1).
     repair_design
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
@@ -114,6 +115,7 @@ file delete $build_dir/6_4_eco_before.spef $build_dir/6_4_eco_round.spef
 set antenna_round 0
 while {$round > 1 && [check_antennas] && $antenna_round < $antenna_iterations} {
     repair_antennas $antenna_cell
+    legalize_diodes
     supply_connections
     detailed_route -output_drc $report_dir/6_4_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
     write_db $build_dir/6_4_eco.odb

@@ -128,13 +128,21 @@ foreach row [$block getRows] {
 }
 
 # Top signals and the top's Metal5 and TopMetal1 straps stay off the partitions. The obstructions cover the whole
-# outline, margins included, and TopMetal2 stays free for the straps that feed the partitions' supply pins.
+# outline, margins included, and TopMetal2 stays free for the straps that feed the partitions' supply pins. The
+# abstract blocks Metal1 to Metal4 only over the core, and top wires ran up to 8.2 um into the open margins of
+# u_port2 (bus table check on top-route-7), so those layers are blocked too, but for a band along the edge where
+# the pins reach 1 um in.
 foreach {name x y orientation} $partition_places {
     set box [[$block findInst $name] getBBox]
     set outline [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
         [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
     foreach layer {Metal5 TopMetal1} {
         create_obstruction -layer $layer -region $outline
+    }
+    lassign $outline x1 y1 x2 y2
+    set inner [list [expr {$x1 + $pin_band}] [expr {$y1 + $pin_band}] [expr {$x2 - $pin_band}] [expr {$y2 - $pin_band}]]
+    foreach layer {Metal1 Metal2 Metal3 Metal4} {
+        create_obstruction -layer $layer -region $inner
     }
 }
 

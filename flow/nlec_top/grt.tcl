@@ -106,6 +106,7 @@ estimate_parasitics -global_routing
 
 # ANTENNAS
 repair_antennas $antenna_cell -iterations $antenna_iterations
+legalize_diodes
 supply_connections
 check_placement -verbose
 check_antennas -report_file $report_dir/6_2_grt_antennas.txt

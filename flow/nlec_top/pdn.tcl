@@ -24,9 +24,20 @@ add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # Metal5 runs parallel to the rails, so its straps form a grid of their own that joins TopMetal1 only. In the top
 # grid they would stand between the rails and TopMetal1 and leave most rails without a via.
+# Each strap is centred on a row, halfway between two rails. The rails' via stacks pass through Metal5, and pdngen
+# does not check them against the straps of another grid. Straps at a free pitch crossed the rails, so stacks met a
+# strap of the other net on Metal5 (a VDD to VSS short and M5.b) or added TopVia1 cuts to its own (TV1.a, TV1.b)
+# in signoff-1.
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set row_south [tcl::mathfunc::min {*}[lmap row [$block getRows] {lindex [$row getOrigin] 1}]]
+set core_south [[$block getCoreArea] yMin]
+set metal5_pitch [expr {$metal5_pitch_rows * $row_height}]
+set metal5_spacing [expr {$metal5_pair_rows * $row_height - $metal5_width}]
+set metal5_offset [expr {[ord::dbu_to_microns [expr {$row_south - $core_south}]] \
+    + ($metal5_pitch_rows / 4 + 0.5) * $row_height}]
 define_pdn_grid -name mesh -voltage_domains CORE
 add_pdn_stripe -grid mesh -layer Metal5 -width $metal5_width -spacing $metal5_spacing -pitch $metal5_pitch \
-    -offset [expr {$metal5_pitch / 4.0}]
+    -offset $metal5_offset
 add_pdn_connect -grid mesh -layers {Metal5 TopMetal1}
 
 # PARTITIONS

@@ -11,6 +11,63 @@ set_dont_use $dont_use_cells
 global_placement -density $place_density -routability_driven
 estimate_parasitics -placement
 
+# TABLE CAPTURE
+# Each table's read data goes into flops beside its own pins, in the channel that the pins face, and the clock gate
+# of those flops goes to their middle. Held in the scorer's region, the flops of the east tables stood up to 1.6 mm
+# from their pins, loaded A_DOUT with up to 102 fF against 64 and missed setup by 0.38 ns (signoff-1). The flops and
+# the gate leave the region's group, and the beside_table property keeps join_regions from taking them back.
+proc leave_group {inst} {
+    if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] removeInst $inst
+    }
+    odb::dbBoolProperty_create $inst beside_table 1
+}
+
+set block [ord::get_db_block]
+set moved 0
+set data_pins 0
+foreach table [$block getInsts] {
+    if {[[$table getMaster] getName] ne $score_macro} continue
+    set table_box [$table getBBox]
+    set gates {}
+    foreach iterm [$table getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        incr data_pins
+        set pin_box [$iterm getBBox]
+        if {[$pin_box yCenter] - [$table_box yMin] < [$table_box yMax] - [$pin_box yCenter]} {
+            set y [expr {[$table_box yMin] - [ord::microns_to_dbu [expr {$macro_halo + $capture_offset}]]}]
+        } else {
+            set y [expr {[$table_box yMax] + [ord::microns_to_dbu [expr {$macro_halo + $capture_offset}]]}]
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set flop [$load getInst]
+            if {[[$load getMTerm] getName] ne "D" || ![regexp {^sg13g2_s?dfr} [[$flop getMaster] getName]]} continue
+            $flop setLocation [$pin_box xCenter] $y
+            leave_group $flop
+            incr moved
+            set clock_driver [[[$flop findITerm CLK] getNet] getFirstOutput]
+            if {$clock_driver ne "NULL"} {
+                dict lappend gates [[$clock_driver getInst] getName] [list [$pin_box xCenter] $y]
+            }
+        }
+    }
+    dict for {name points} $gates {
+        set x_sum 0
+        set y_sum 0
+        foreach point $points {
+            incr x_sum [lindex $point 0]
+            incr y_sum [lindex $point 1]
+        }
+        set gate [$block findInst $name]
+        $gate setLocation [expr {$x_sum / [llength $points]}] [expr {$y_sum / [llength $points]}]
+        leave_group $gate
+    }
+}
+if {$moved == 0 || $moved != $data_pins} {
+    error "table capture: $moved flops on $data_pins connected A_DOUT pins"
+}
+estimate_parasitics -placement
+
 # SCAN ORDER
 # The scan pins sit on the north edge over the east column, far from most of the top's flops. Once the cells
 # have places, the two core chains are stitched again: the northern half of the core flops makes chain 16 and the

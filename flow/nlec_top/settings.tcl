@@ -37,8 +37,11 @@ set edge_margin 20.0
 set core_margin 10.0
 
 set table_gap 40.0                      ;# between the two columns of score tables
-set table_row_gap 100.0                 ;# the channel between the rows that the tables' pins face
+# The tables' pins face a channel between the rows, which holds their capture flops. At 100 um, global routing
+# overflowed at the pin edges once the flops stood there (top-route-8 and 9).
+set table_row_gap 120.0
 set macro_halo 8.0
+set pin_band 2.0                        ;# open band inside each partition outline, for its pins
 set row_min_width 20.0
 set west_region_width 100.0
 set clock_gap 20.0
@@ -89,9 +92,11 @@ set tm2_pitch 100.0
 set tm1_width 4.0
 set tm1_spacing 4.0
 set tm1_pitch 30.0
+# Metal5 straps keep to the middle of a row, so their pitch and the step from VSS to VDD are whole rows. Wider
+# than 2.7 um, a strap would come within 0.21 um of the rails' via pads.
 set metal5_width 2.0
-set metal5_spacing 2.0
-set metal5_pitch 30.0
+set metal5_pair_rows 1                  ;# VSS strap to VDD strap, 3.78 um
+set metal5_pitch_rows 8                 ;# 30.24 um
 set rail_width 0.44
 # The score tables' supply pins stand 38.8 um tall at their south edge, so straps 12 um apart cross each of them
 # three times.
@@ -107,6 +112,8 @@ set fabric_chain 18
 # The scorer's cells packed to 80 to 86% in 100 um bins at a density of 0.80, and detailed routing stalled there
 # with about 7,400 Metal2 shorts and spacing faults (top-route-2). The partition places at 0.60 and routes clean.
 set place_density 0.65
+# Each table's capture flops stand this far from its pin edge, beyond the halo, in the channel between the rows.
+set capture_offset 12.0
 set join_reach 100.0
 set max_wire_length 500
 set target_wns -0.375
@@ -121,13 +128,16 @@ set cts_buffer_distance 100
 # The score tables' clock pins lead the flops' mean arrival by this much at the slow corner, as the banks' do in
 # the partition, to shorten the read path and ease the tables' input hold.
 set table_clock_lead 0.5
-set table_clock_buffer sg13g2_buf_8
+# A buf_8 leaf left u_table3's A_CLK at 0.387 ns of slew at the fast corner, where the table allows 0.38 (signoff-1).
+set table_clock_buffer sg13g2_buf_16
 set table_clock_leaf_delay 0.15
 # Buffers ahead of the early partitions' clock pins, each about 0.1 ns at the slow corner.
 set partition_clock_buffer sg13g2_buf_8
 set partition_clock_step 0.06
+set partition_clock_buffers 12
 # Clock gates and table leaves are moved to tree buffers no further than this.
 set clock_reach 600.0
+set clock_split_buffer sg13g2_buf_8
 set table_clock_reach 1500.0
 set setup_margin 0.0
 set hold_margin 0.05
@@ -160,7 +170,8 @@ proc load_top_stage {odb sdc corners} {
 # REGION MEMBERS
 # The placers keep every cell outside a unit's group out of its region, so the cells that repair adds among a
 # unit's cells join its group before each legalization. A cell joins when all its loads are in that group, or, for
-# a cell that drives only ports, when its drivers are. Buffers on nets that span several units stay free.
+# a cell that drives only ports, when its drivers are. Buffers on nets that span several units stay free, and so do
+# the cells placed beside the score tables.
 proc group_of {cells} {
     set groups {}
     foreach cell $cells {
@@ -197,6 +208,7 @@ proc join_regions {} {
         set changed 0
         foreach inst [$block getInsts] {
             if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+            if {[odb::dbBoolProperty_find $inst beside_table] ne "NULL"} continue
             set loads {}
             set drivers {}
             foreach iterm [$inst getITerms] {
@@ -220,4 +232,93 @@ proc join_regions {} {
         }
     }
     puts "join_regions: $joined cells joined a unit's group"
+}
+
+# ANTENNA DIODES
+# repair_antennas places its diodes with no regard to regions, and one that stands across a region's edge stops the
+# placement check (DPL-0033, top-route-7). Each new diode takes the group of the region that holds its origin, and
+# the diodes alone are legalized, every other cell locked, before the router sees them. Global routing follows the
+# diodes that move.
+proc legalize_diodes {} {
+    global_route -start_incremental
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::antenna_cell} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set home NULL
+        foreach region [$block getRegions] {
+            foreach box [$region getBoundaries] {
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    set home [lindex [$region getGroups] 0]
+                }
+            }
+        }
+        if {[$inst getGroup] ne $home} {
+            if {[$inst getGroup] ne "NULL"} {
+                [$inst getGroup] removeInst $inst
+            }
+            if {$home ne "NULL"} {
+                $home addInst $inst
+            }
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+}
+
+# PARTITION CLOCK PINS
+# A partition's port budgets count from the mean clock arrival at its registers, and the top's from the mean at the
+# top's registers, so the two means must agree. The partition's abstract gives its registers' mean arrival after its
+# clock pin for each corner. Each pin's target is the top's mean less that insertion at the slow corner, and buffers
+# ahead of an early pin bring it within a step of the target. A pin can only be made later. Routed, the pins came
+# 0.3 to 0.5 ns earlier than the tree's estimate, and the partitions' registers up to 0.63 ns ahead of the top's
+# (flat timing of signoff-1), so the ECO stage aligns them again on the extracted wires.
+proc partition_insertion {corner} {
+    set file $::abstract_dir/${::partition}_$corner.insertion
+    if {![file exists $file]} {
+        error "no clock insertion of the partition at the $corner corner: $file"
+    }
+    set channel [open $file]
+    set value [string trim [read $channel]]
+    close $channel
+    if {![string is double -strict $value]} {
+        error "$file: not a number: $value"
+    }
+    return $value
+}
+
+proc align_partition_clocks {tag update} {
+    set block [ord::get_db_block]
+    set target [expr {[mean_clock_arrival core_clk slow] - [partition_insertion slow]}]
+    puts [format "partition clock pins: target %.3f ns at slow" $target]
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $::partition} {
+            lappend names [$inst getName]
+        }
+    }
+    foreach name [lsort $names] {
+        set pin_box [[[$block findInst $name] findITerm clk] getBBox]
+        set location [list [ord::dbu_to_microns [$pin_box xCenter]] [ord::dbu_to_microns [$pin_box yCenter]]]
+        set step 0
+        while {[get_property [get_pins $name/clk] arrival_max_rise] < $target - $::partition_clock_step
+                && $step < $::partition_clock_buffers} {
+            incr step
+            insert_buffer -load_pins [get_pins $name/clk] -buffer_cell $::partition_clock_buffer -location $location \
+                -buffer_name ${name}_clock_$tag$step -net_name ${name}_clock_$tag$step
+            eval $update
+        }
+        puts [format "%s: clock pin at %.3f ns after %d buffers" $name \
+            [get_property [get_pins $name/clk] arrival_max_rise] $step]
+    }
 }
