@@ -4,7 +4,7 @@ Bus table
 Every long bus of ``nlec_top`` runs in the central strip between the four partitions or in the east column. The
 partitions' pins all face the strip, so no bus needs to cross a partition. The strip holds the west-edge port
 registers at its west end, the score tables in a block of two rows at its east end, and between them the region
-of the scorer and the register block, as tall as the table block. That leaves a band of about 80 um along each
+of the scorer and the register block, as tall as the table block. That leaves a band of about 70 um along each
 partition row:
 
 - The port buses run from the west registers along the north band to ``u_port0`` and ``u_port2`` and along the
@@ -12,8 +12,9 @@ partition row:
 - The scorer and configuration buses leave the region into the north band for ``u_port0`` and ``u_port2`` and
   into the south band for ``u_port1`` and ``u_port3``. The west partitions' pins lie straight above and below the
   region, so their buses are the short ones.
-- Every table's pins face the 100 um channel between the two rows, which opens west into the scorer's region, so
-  the table buses stay out of the bands.
+- Every table's pins face the 120 um channel between the two rows, which opens west into the scorer's region, so
+  the table buses stay out of the bands. Each table's read data is taken by its capture flops beside its own pins,
+  in the channel, and reaches the scorer from there on the next cycle.
 - The AHB slave sits in the east column under the AHB pins. The held crossing bus runs down the column and west
   along the north band to the register block. The scan buses take the same way from the north pins, and those of
   the south partitions then cross the strip.
@@ -33,7 +34,8 @@ The table below is read from ``flow/bus/buses.csv``, which is also the input of 
 - the bits of the bus, as partition or macro pins (``INSTANCE/PIN``), flop outputs, or top ports,
 - the far end. ``west pins`` and ``north pins`` are top ports on that edge, and ``west registers``,
   ``strip registers`` and ``AHB slave`` are the placement regions of the west-edge port registers, of the
-  scorer and register block, and of the AHB slave,
+  scorer and register block, and of the AHB slave. ``table channel`` is the space between the facing pin edges
+  of the two rows of tables, over the block's width,
 - the path, the layers, the stations and the feedthroughs,
 - the length in mm, which is the half perimeter around the bit's two end points and any register between them,
   for the longest bit of the bus.

@@ -9,6 +9,7 @@ set regions {
     {west registers}  west_registers
     {strip registers} scorer_registers
     {AHB slave}       ahb_slave
+    {table channel}   table_channel
 }
 set pin_edges {{west pins} west {north pins} north}
 
@@ -108,7 +109,26 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The channel between the two rows of score tables, where each table's capture flops stand, is no placement
+# region. Its box spans the block's width between the facing pin edges.
 proc region_boxes {name} {
+    if {$name eq "table_channel"} {
+        set boxes {}
+        foreach inst [$::block getInsts] {
+            if {[[$inst getMaster] getName] eq $::score_macro} {
+                lappend boxes [$inst getBBox]
+            }
+        }
+        if {[llength $boxes] != 4} {
+            error "found [llength $boxes] score tables, not 4"
+        }
+        set boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $boxes]
+        set x_min [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+        set x_max [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+        set y_min [tcl::mathfunc::max {*}[lmap box [lrange $boxes 0 1] {$box yMax}]]
+        set y_max [tcl::mathfunc::min {*}[lmap box [lrange $boxes 2 3] {$box yMin}]]
+        return [list [odb::new_Rect $x_min $y_min $x_max $y_max]]
+    }
     foreach group [$::block getGroups] {
         set region [$group getRegion]
         if {$region ne "NULL" && [$region getName] eq $name} {

@@ -15,7 +15,8 @@ set partition_targets {
     u_port3 {MX east south}
 }
 set table_gap_target 40.0
-set table_row_gap_target 100.0
+set table_row_gap_target 120.0
+set capture_reach 100.0
 set west_prefixes {p0_ p1_ p2_ p3_ clk rst_n}
 set north_prefixes {h fclk frst_n scan_}
 set west_pin_layers {Metal2 Metal3}
@@ -135,6 +136,27 @@ if {[dict size $boxes] == 4} {
     set strip_y1 [[dict get $boxes u_port0] yMin]
 }
 
+# Top signals stay out of the partitions: Metal1 to Metal4 are blocked over each outline but for the band along
+# its edge that the pins reach into.
+set blocked_layers {Metal1 Metal2 Metal3 Metal4}
+dict for {name box} $boxes {
+    set band [expr {round($pin_band * $micron)}]
+    foreach layer $blocked_layers {
+        set covered 0
+        foreach obstruction [$block getObstructions] {
+            set shape [$obstruction getBBox]
+            if {[[$shape getTechLayer] getName] eq $layer && [$shape xMin] <= [$box xMin] + $band
+                    && [$shape yMin] <= [$box yMin] + $band && [$shape xMax] >= [$box xMax] - $band
+                    && [$shape yMax] >= [$box yMax] - $band} {
+                set covered 1
+            }
+        }
+        if {!$covered} {
+            miss "no $layer obstruction covers partition $name"
+        }
+    }
+}
+
 # The top's grid stays off the partitions but for the TopMetal2 straps and their vias to the partitions'
 # TopMetal1 supply pins, which every partition must get on both nets.
 dict for {name box} $boxes {
@@ -220,6 +242,52 @@ if {[llength $tables] != 4} {
             miss [format "the rows stand %.2f um apart and %.2f um off the strip's middle" $row_gap $offset]
         }
     }
+}
+
+# TABLE CAPTURE
+# Each table's read data goes into a flop beside its own pins, through buffers at most.
+proc capture_flops {net} {
+    set flops {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+            lappend flops {*}[capture_flops [[$inst findITerm X] getNet]]
+        } elseif {[regexp {^sg13g2_s?dfr} $master] && [[$load getMTerm] getName] eq "D"} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+set data_pins 0
+set far {}
+foreach table $tables {
+    foreach iterm [$table getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        incr data_pins
+        set pin [$iterm getBBox]
+        set flops [capture_flops [$iterm getNet]]
+        if {[llength $flops] != 1} {
+            miss "[$table getName]/[[$iterm getMTerm] getName] reaches [llength $flops] flops, not one"
+            continue
+        }
+        set box [[lindex $flops 0] getBBox]
+        set dx [expr {abs([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2}]
+        set dy [expr {abs([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2}]
+        set distance [um [expr {$dx + $dy}]]
+        if {$distance > $capture_reach} {
+            lappend far [format "%s %.0f um" [[lindex $flops 0] getName] $distance]
+        }
+    }
+}
+puts "table capture: $data_pins read data pins, [llength $far] flops over $capture_reach um away"
+if {!$data_pins} {
+    miss "no score table read data pin is connected"
+}
+if {[llength $far]} {
+    miss "[llength $far] capture flops stand over $capture_reach um from their table pins, for example [lrange $far 0 2]"
 }
 
 # PLACEMENT

@@ -18,7 +18,7 @@ TOP_ABSTRACT_STUB = $(if $(wildcard $(PORT_ABSTRACT_DIR)/nlec_port.lef),,$(TOP_A
 TOP_ENV = env PORT_ABSTRACT=$(TOP_ABSTRACT)
 
 .PHONY: top top-synth top-floorplan top-scan top-pdn top-place top-cts top-route top-final top-report \
-        top-report-final check-top check-top-final test-check-top clean-top
+        top-report-final check-top check-top-final test-check-top test-check-top-final clean-top
 
 top: $(TOP)/5_place.odb top-report check-top
 top-synth: $(TOP)/1_synth.v
@@ -129,7 +129,8 @@ check-top-final: $(TOP)/6_final.odb
 	$(call top_run,check_floorplan_final,$(TOP_ENV) ODB=$< $(OPENROAD) -no_init -no_splash -exit \
 	    flow/check_floorplan_top.tcl)
 
-# The check must fail on a database with a partition in the wrong orientation and a cell in the fuse keep-out.
+# The check must fail on a database with a partition in the wrong orientation, a cell in the fuse keep-out, a
+# table's capture flop moved away from its pin and no Metal2 obstruction over u_port3.
 test-check-top: $(TOP)/5_place.odb
 	@mkdir -p $(TOP)/tests
 	printf '%s\n' 'read_db $<' 'set block [ord::get_db_block]' \
@@ -137,13 +138,37 @@ test-check-top: $(TOP)/5_place.odb
 	    '$$partition setPlacementStatus PLACED' '$$partition setOrient R0' '$$partition setLocation $$x $$y' \
 	    'foreach cell [$$block getInsts] { if {![[$$cell getMaster] isBlock]} break }' \
 	    'set die [$$block getDieArea]' '$$cell setLocation [expr {[$$die xMax] - 100000}] 100000' \
+	    'set table [$$block findInst u_scorer/u_table0.u_table]' \
+	    'set flop [[lindex [[[$$table findITerm {A_DOUT[0]}] getNet] getITerms] 0] getInst]' \
+	    'if {$$flop eq $$table} { set flop [[lindex [[[$$table findITerm {A_DOUT[0]}] getNet] getITerms] 1] getInst] }' \
+	    '$$flop setLocation 200000 1200000' \
+	    'set port [[$$block findInst u_port3] getBBox]' \
+	    'foreach obstruction [$$block getObstructions] { set shape [$$obstruction getBBox]; if {[[$$shape getTechLayer] getName] eq "Metal2" && [$$shape xMin] + [$$shape xMax] == [$$port xMin] + [$$port xMax]} { odb::dbObstruction_destroy $$obstruction } }' \
 	    'write_db $(TOP)/tests/bad_floorplan.odb' | $(top_openroad) > $(TOP)/tests/bad_floorplan.log 2>&1
 	@if $(TOP_ENV) ODB=$(TOP)/tests/bad_floorplan.odb $(OPENROAD) -no_init -no_splash -exit \
 	        flow/check_floorplan_top.tcl > $(TOP)/tests/check_bad_floorplan.log 2>&1; then \
 	    echo "check_floorplan_top passed a mirrored partition and a cell in the keep-out"; exit 1; \
 	fi
 	@grep -h "MISS" $(TOP)/tests/check_bad_floorplan.log
+	@grep -q "capture flops stand over" $(TOP)/tests/check_bad_floorplan.log
+	@grep -q "no Metal2 obstruction covers partition u_port3" $(TOP)/tests/check_bad_floorplan.log
 	@echo "check_floorplan_top fails on the bad floorplan, as it must"
+
+# The routed part must fail on a DEF with one signal wire put into the fuse keep-out, 50 um inside the die's
+# south-east corner.
+test-check-top-final: $(TOP)/6_final.odb
+	@mkdir -p $(TOP)/tests
+	cp $< $(TOP)/tests/bad_final.odb
+	awk '/^DIEAREA/ { x = $$7 - 50000 } !done && / ROUTED Metal/ { print; \
+	    printf "      NEW Metal3 ( %d 50000 ) ( %d 50000 )\n", x, x + 10000; done = 1; next } { print }' \
+	    $(TOP)/6_final.def > $(TOP)/tests/bad_final.def
+	@if $(TOP_ENV) ODB=$(TOP)/tests/bad_final.odb $(OPENROAD) -no_init -no_splash -exit \
+	        flow/check_floorplan_top.tcl > $(TOP)/tests/check_bad_final.log 2>&1; then \
+	    echo "check_floorplan_top passed a signal wire in the fuse keep-out"; exit 1; \
+	fi
+	@grep -h "MISS" $(TOP)/tests/check_bad_final.log
+	@grep -q "routed through the fuse keep-out" $(TOP)/tests/check_bad_final.log
+	@echo "check_floorplan_top fails on the bad routed top, as it must"
 
 clean-top:
 	rm -rf $(TOP)/*.stamp $(TOP)/*.odb $(TOP)/*.sdc $(TOP)/*.v $(TOP)/*.def $(TOP)/*.gds $(TOP)/*.spef $(TOP)/logs \
