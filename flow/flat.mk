@@ -8,7 +8,7 @@ THREADS ?= 4
 TOP ?= build/nlec_top
 PORT ?= build/nlec_port
 
-.PHONY: check-bus-table test-check-bus-table flat-timing flat-runs
+.PHONY: check-bus-table test-check-bus-table flat-timing flat-runs test-flat-timing
 
 # The top and the partition are built by their own flows. These targets read their databases as plain files in a
 # make of their own, so that a bus check or a flat run never starts a rebuild of either level.
@@ -68,15 +68,18 @@ $(FLAT)/nlec_port.%.budget.sdc: constraints/nlec_port.%.sdc $(FLAT_PORT_NETLIST)
 	env MODE=$* PORT_NETLIST=$(FLAT_PORT_NETLIST) OUT=$@ sta -no_init -exit flow/flat/budgets.tcl \
 	    > $(FLAT)/logs/budgets_$*.log 2>&1
 
+# $(call flat_session,MODE,CORNER,REPORT,PORT_SPEF,TOP_SPEF) times the flat design in one sta session.
+flat_session = env MODE=$(1) CORNER=$(2) OUT=$(3) TOP_NETLIST=$(FLAT_TOP_NETLIST) PORT_NETLIST=$(FLAT_PORT_NETLIST) \
+    PORT_SPEF=$(4) $(if $(5),TOP_SPEF=$(5)) PORT_BUDGETS=$(FLAT)/nlec_port.$(1).budget.sdc TOP_TREE=$(FLAT_ROUTED) \
+    sta -no_init -exit flow/flat/flat.tcl
+
 # One session for each mode and corner. The status file keeps the session's exit code for the verdict.
 define flat_run
 $(FLAT)/$(1)_$(2).txt: $(FLAT_TOP_NETLIST) $(FLAT_PORT_NETLIST) $(FLAT)/nlec_port.$(1).budget.sdc \
         $(call flat_port_spef,$(2)) $(call flat_top_spef,$(2)) constraints/nlec_top.$(1).sdc flow/flat/flat.tcl
 	@mkdir -p $(FLAT)/logs
-	env MODE=$(1) CORNER=$(2) OUT=$$@ TOP_NETLIST=$(FLAT_TOP_NETLIST) PORT_NETLIST=$(FLAT_PORT_NETLIST) \
-	    PORT_SPEF=$(call flat_port_spef,$(2)) $(if $(call flat_top_spef,$(2)),TOP_SPEF=$(call flat_top_spef,$(2))) \
-	    PORT_BUDGETS=$(FLAT)/nlec_port.$(1).budget.sdc TOP_TREE=$(FLAT_ROUTED) \
-	    sta -no_init -exit flow/flat/flat.tcl > $(FLAT)/logs/$(1)_$(2).log 2>&1; echo $$$$? > $(FLAT)/$(1)_$(2).status
+	$(call flat_session,$(1),$(2),$$@,$(call flat_port_spef,$(2)),$(call flat_top_spef,$(2))) \
+	    > $(FLAT)/logs/$(1)_$(2).log 2>&1; echo $$$$? > $(FLAT)/$(1)_$(2).status
 endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner)))))
 
@@ -92,3 +95,24 @@ flat-runs: $(FLAT_RUNS:%=$(FLAT)/%.txt)
 	@grep -h "^flat \|_ns \|^MISS" $(FLAT_RUNS:%=$(FLAT)/%.txt)
 	@test $(FLAT_ROUTED) = 1 || { echo "flat timing ran on the placed top without its parasitics: not a result"; exit 1; }
 	@for run in $(FLAT_RUNS); do test "$$(cat $(FLAT)/$$run.status)" = 0 || exit 1; done
+
+# Two sessions with parasitics left out must fail on the drivers without them: the partition's SPEF without one
+# internal net, which leaves its driver bare in each of the four copies, and a session without the top's SPEF.
+FLAT_TEST := $(FLAT)/test
+FLAT_TEST_PORT_SPEF := $(FLAT_TEST)/nlec_port_slow.spef
+test-flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_PORT_NETLIST) $(FLAT)/nlec_port.func.budget.sdc \
+        $(call flat_port_spef,slow) $(call flat_top_spef,slow) flow/flat/flat.tcl
+	@test $(FLAT_ROUTED) = 1 || { echo "the flat timing test needs the routed top"; exit 1; }
+	@mkdir -p $(FLAT_TEST)
+	sed '/^\*D_NET \*1 /,/^\*END/d' $(call flat_port_spef,slow) > $(FLAT_TEST_PORT_SPEF)
+	@$(call flat_session,func,slow,$(FLAT_TEST)/port_net_left_out.txt,$(FLAT_TEST_PORT_SPEF),$(call flat_top_spef,slow)) \
+	    > $(FLAT_TEST)/port_net_left_out.log 2>&1 & port_job=$$!; \
+	$(call flat_session,func,slow,$(FLAT_TEST)/top_spef_left_out.txt,$(call flat_port_spef,slow),) \
+	    > $(FLAT_TEST)/top_spef_left_out.log 2>&1; top_status=$$?; \
+	wait $$port_job; port_status=$$?; \
+	test $$port_status != 0 || { echo "flat timing passed the partition's SPEF without one net"; exit 1; }; \
+	test $$top_status != 0 || { echo "flat timing passed a run without the top's SPEF"; exit 1; }
+	@grep -q "^partition drivers without full parasitics: 4$$" $(FLAT_TEST)/port_net_left_out.txt
+	@grep -q "^MISS: [0-9]* top drivers without full parasitics" $(FLAT_TEST)/top_spef_left_out.txt
+	@grep -H "drivers without full parasitics" $(FLAT_TEST)/port_net_left_out.txt $(FLAT_TEST)/top_spef_left_out.txt
+	@echo "flat timing fails on parasitics left out, as it must"

@@ -6,6 +6,9 @@ set out $::env(OUT)
 set partitions {u_port0 u_port1 u_port2 u_port3}
 set period [dict get {func 7.5 shift 50.0} $mode]
 set setup_uncertainty 0.22
+set hold_uncertainty 0.05
+# Setup is signed off at the slow corner, hold at the slow and the fast one.
+set judge_setup [expr {$corner eq "slow"}]
 set port_groups {
     transmit      {tx_code[*] tx_valid}
     error         {err_data[*] err_valid}
@@ -51,6 +54,19 @@ foreach file [concat $top_spef $port_spef] {
     }
 }
 
+# A SPEF must name the design that it is read for, so that one written from another level is refused.
+proc spef_design {file} {
+    set handle [open $file]
+    set design ""
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\*DESIGN\s+"?([^"\s]+)} $line -> design] || [string match {\*NAME_MAP*} $line]} {
+            break
+        }
+    }
+    close $handle
+    return $design
+}
+
 # DESIGN
 read_corner_libs $corner {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 read_verilog $::env(PORT_NETLIST)
@@ -58,11 +74,31 @@ read_verilog $::env(TOP_NETLIST)
 link_design nlec_top
 
 # PARASITICS
-foreach instance $partitions {
-    read_spef -path $instance $port_spef
-}
+# The top's SPEF is read first. A partition's SPEF, read under its instance, adds its side of every boundary net to
+# the top's network of that net, while a later read of the top's SPEF would start those nets afresh and drop the
+# partition's side.
+set spef_messages ""
 if {$top_spef ne ""} {
-    read_spef $top_spef
+    if {[spef_design $top_spef] ne "nlec_top"} {
+        lappend problems "$top_spef is written for [spef_design $top_spef], not nlec_top"
+    }
+    append spef_messages [capture [list read_spef $top_spef]]
+}
+if {[spef_design $port_spef] ne "nlec_port"} {
+    lappend problems "$port_spef is written for [spef_design $port_spef], not nlec_port"
+}
+foreach instance $partitions {
+    append spef_messages [capture [list read_spef -path $instance $port_spef]]
+}
+puts -nonewline $spef_messages
+set unmatched 0
+foreach line [split $spef_messages \n] {
+    if {[regexp {not found|not connected|not a pin} $line]} {
+        incr unmatched
+    }
+}
+if {$unmatched} {
+    lappend problems "$unmatched SPEF names match nothing in the netlists"
 }
 
 # CONSTRAINTS
@@ -78,40 +114,64 @@ foreach line [split $messages \n] {
 
 note "flat timing, mode $mode, corner $corner"
 note "top netlist      $::env(TOP_NETLIST)"
-note "top parasitics   [expr {$top_spef eq "" ? "none (top not routed)" : $top_spef}]"
+note "top parasitics   [expr {$top_spef eq "" ? "none" : $top_spef}]"
 note "port netlist     $::env(PORT_NETLIST)"
 note "port parasitics  $port_spef"
 note "clocks           [expr {$::clock_tree_built ? "propagated" : "ideal (top has no clock tree)"}]"
 
 # ANNOTATION
-# A driver that nothing loads (a clock tree's dummy load, an SRAM output that is not used) has no net to extract.
+# A driver that nothing loads (a clock tree's dummy load, an SRAM output or an input port that is not used) has no
+# net to extract.
 proc loaded {name} {
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-        return 1
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "annotation report names $name, which is no pin"
     }
-    set net [get_nets -quiet -of_objects $pin]
-    if {![llength $net]} {
-        return 0
+    foreach vertex [$pin vertices] {
+        set edges [$vertex out_edge_iterator]
+        while {[$edges has_next]} {
+            if {[[$edges next] role] eq "wire"} {
+                $edges finish
+                return 1
+            }
+        }
+        $edges finish
     }
-    set others [get_pins -quiet -of_objects $net]
-    return [expr {[llength $others] + [llength [get_ports -quiet -of_objects $net]] > 1}]
+    return 0
 }
 
-# Drivers without parasitics, or with them on only part of their net, are counted for each level.
+proc level {name} {
+    return [expr {[regexp {^u_port[0-9]+/} $name] ? "partition" : "top"}]
+}
+
+# The report lists each driver with one space in front, and under a partially annotated driver each load that its
+# parasitics don't reach with two.
 set annotation [capture {report_parasitic_annotation -report_unannotated}]
-set counted 0
+set sections 0
+set section ""
 set missing {top 0 partition 0}
+set examples {}
 foreach line [split $annotation \n] {
-    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count partial]} {
-        incr counted
-        set section [expr {$partial eq "" ? "unannotated" : "partially annotated"}]
+    if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partial]} {
+        incr sections
+        set section [expr {$partial eq "" ? "unannotated" : "partial"}]
         puts $report $line
-    } elseif {$counted && [regexp {^\s+(\S+)} $line -> name] && [loaded $name]} {
-        dict incr missing [expr {[string match u_port* $name] ? "partition" : "top"}]
+    } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
+        if {$section eq "partial" || [loaded $name]} {
+            dict incr missing [level $name]
+            if {[llength $examples] < 10} {
+                lappend examples "$section $name"
+            }
+        }
+    } elseif {[regexp {^  (\S+)$} $line -> name] && $section eq "partial"} {
+        if {[llength $examples] < 10} {
+            lappend examples "  load without parasitics $name"
+        }
+    } elseif {[string trim $line] ne ""} {
+        lappend problems "annotation report line not understood: $line"
     }
 }
-if {$counted != 2} {
+if {$sections != 2} {
     lappend problems "report_parasitic_annotation gives no count of drivers without parasitics"
 }
 dict for {level count} $missing {
@@ -120,54 +180,76 @@ dict for {level count} $missing {
         lappend problems "$count $level drivers without full parasitics"
     }
 }
+foreach example $examples {
+    note "  $example"
+}
 
 # SLACK
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
-note [format "setup_wns_ns %.3f" $setup_wns]
+note [format "setup_wns_ns %.3f%s" $setup_wns [expr {$judge_setup ? "" : " (not judged at this corner)"}]]
 note [format "setup_tns_ns %.3f" $setup_tns]
 note [format "hold_wns_ns  %.3f" $hold_wns]
 note [format "hold_tns_ns  %.3f" $hold_tns]
-if {$setup_wns < 0} {
+if {$judge_setup && $setup_wns < 0} {
     lappend problems [format "setup slack %.3f ns" $setup_wns]
 }
 if {$hold_wns < 0} {
     lappend problems [format "hold slack %.3f ns" $hold_wns]
 }
 
+# WORST PATHS
+puts $report ""
+puts $report [capture {report_checks -path_delay min -group_path_count 10 -format end}]
+if {$judge_setup} {
+    puts $report [capture {report_checks -path_delay max -group_path_count 10 -format end}]
+}
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
+
 # PARTITION CLOCK
-# Each partition's budgets count from the mean clock arrival at its own registers, as in its SDC.
-set means {}
+# Each partition's budgets count from the mean clock arrival at its own registers, as in its SDC. The top's
+# registers are listed beside them, because the partitions' flops should see the clock with the top's.
+set arrivals {}
 set latencies [expr {$::clock_tree_built ? [::clock_arrival::latencies] : {}}]
 if {[dict exists $latencies core_clk]} {
     dict for {pin corners} [dict get $latencies core_clk] {
-        set name [sta::get_full_name $pin]
-        set instance [lindex [split $name /] 0]
-        if {$instance ni $partitions} continue
+        set instance [lindex [split [sta::get_full_name $pin] /] 0]
+        if {$instance ni $partitions} {
+            set instance top
+        }
         dict for {scene seconds} $corners {
-            dict lappend means $instance [sta::time_sta_ui $seconds]
+            dict lappend arrivals $instance [sta::time_sta_ui $seconds]
         }
     }
 }
-foreach instance $partitions {
-    if {[dict exists $means $instance]} {
-        set values [dict get $means $instance]
+set means {}
+foreach instance [concat top $partitions] {
+    if {[dict exists $arrivals $instance]} {
+        set values [dict get $arrivals $instance]
         dict set means $instance [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     } else {
         dict set means $instance 0.0
     }
-    note [format "%s mean clock arrival %.3f ns" $instance [dict get $means $instance]]
+}
+note [format "top registers mean clock arrival %.3f ns" [dict get $means top]]
+foreach instance $partitions {
+    set mean [dict get $means $instance]
+    note [format "%s mean clock arrival %.3f ns, %.3f ns from the top's registers" $instance $mean \
+        [expr {$mean - [dict get $means top]}]]
 }
 
 # PORT BUDGETS
-# The budget of each port, as the partition's SDC of this mode sets it, read back from the written SDC.
+# The budgets of each port, as the partition's SDC of this mode sets them, read back from the written SDC.
 set budgets {}
 set handle [open $::env(PORT_BUDGETS)]
 foreach line [split [read $handle] \n] {
-    if {[regexp {^set_(input|output)_delay\s+(\S+)\s.*-max.*\[get_ports \{(.+)\}\]} $line -> direction value port]} {
-        dict set budgets $port [list $direction $value]
+    if {[regexp {^set_(input|output)_delay\s+(\S+)\s.*-(min|max).*\[get_ports \{(.+)\}\]} $line -> direction value \
+            side port]} {
+        dict set budgets $port direction $direction
+        dict set budgets $port $side $value
     }
 }
 close $handle
@@ -176,47 +258,70 @@ if {![dict size $budgets]} {
     exit 1
 }
 
-# The top's share of a port path in the flat design. An input uses it from the partition's mean clock arrival to
-# the first pin inside the partition. An output leaves it from the last pin inside the partition to the top
-# register, counted back from the next edge at the partition's mean arrival, less the setup uncertainty.
-proc top_share {instance port direction} {
+proc arrival {pin side} {
+    set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] $side]
+    return [sta::time_sta_ui [$path arrival]]
+}
+
+# The top's share of a port path in the flat design, at the boundary pin on the safe side of the check. Setup takes
+# an input at the first pin inside the partition and an output at the last one. Hold takes an input at the last pin
+# outside and an output at the first one. Each share counts from the partition's mean arrival, and a margin of zero
+# means the flat path meets the partition's budget exactly.
+#   setup, input:  latest arrival - mean                                   <= max budget
+#   setup, output: period + mean - setup uncertainty - required            <= max budget
+#   hold, input:   earliest arrival - mean                                 >= min budget
+#   hold, output:  mean + hold uncertainty - required                      >= min budget
+proc top_share {instance port direction side} {
     set pin [get_pins $instance/$port]
-    # The path lists its pins from the end point back.
-    set ends [find_timing_paths -through $pin -path_delay max -group_path_count 1]
+    set ends [find_timing_paths -through $pin -path_delay $side -group_path_count 1]
     if {![llength $ends]} {
         return ""
     }
     set end [lindex $ends 0]
-    set path [$end path]
-    set inside {}
-    foreach point [lreverse [$path pins]] {
-        if {[string match $instance/* [sta::get_full_name $point]]} {
-            lappend inside $point
+    set points [lreverse [[$end path] pins]]
+    set first ""
+    set last ""
+    for {set index 0} {$index < [llength $points]} {incr index} {
+        if {[string match $instance/* [sta::get_full_name [lindex $points $index]]]} {
+            if {$first eq ""} {
+                set first $index
+            }
+            set last $index
         }
     }
-    if {![llength $inside]} {
+    if {$first eq ""} {
         return ""
     }
-    set mean [dict get $::means $instance]
     if {$direction eq "input"} {
-        set point [lindex $inside 0]
-        set arrival [sta::time_sta_ui [[sta::vertex_worst_arrival_path [lindex [$point vertices] 0] max] arrival]]
-        return [expr {$arrival - $mean}]
+        set index [expr {$side eq "max" ? $first : $first - 1}]
+    } else {
+        set index [expr {$side eq "max" ? $last : $last + 1}]
     }
-    set point [lindex $inside end]
-    set arrival [sta::time_sta_ui [[sta::vertex_worst_arrival_path [lindex [$point vertices] 0] max] arrival]]
-    set required [expr {$arrival + [sta::time_sta_ui [$end slack]]}]
-    return [expr {$::period + $mean - $::setup_uncertainty - $required}]
+    if {$index < 0 || $index >= [llength $points]} {
+        return ""
+    }
+    set point [lindex $points $index]
+    set mean [dict get $::means $instance]
+    set slack [sta::time_sta_ui [$end slack]]
+    if {$direction eq "input"} {
+        return [expr {[arrival $point $side] - $mean}]
+    }
+    if {$side eq "max"} {
+        set required [expr {[arrival $point max] + $slack}]
+        return [expr {$::period + $mean - $::setup_uncertainty - $required}]
+    }
+    set required [expr {[arrival $point min] - $slack}]
+    return [expr {$mean + $::hold_uncertainty - $required}]
 }
 
-note ""
-note [format "%-8s %-14s %5s %9s %9s %9s %s" partition group ports budget used margin worst]
+# Every port is listed in the report, and each group's worst margin of each check is shown.
+set checks [expr {$judge_setup ? {max min} : {min}}]
+puts $report ""
+puts $report [format "%-8s %-14s %-5s %9s %9s %9s" partition port check budget used margin]
+set summary {}
+set counts {}
 foreach instance $partitions {
     dict for {group patterns} $port_groups {
-        set worst ""
-        set worst_port ""
-        set budget ""
-        set count 0
         foreach pattern $patterns {
             foreach pin [get_pins -quiet $instance/$pattern] {
                 set port [lindex [split [sta::get_full_name $pin] /] end]
@@ -224,27 +329,57 @@ foreach instance $partitions {
                     lappend problems "$instance/$port has no budget in the partition's SDC"
                     continue
                 }
-                lassign [dict get $budgets $port] direction value
-                set used [top_share $instance $port $direction]
-                incr count
-                if {$used eq ""} {
-                    continue
-                }
-                if {$worst eq "" || $value - $used < $budget - $worst} {
-                    set worst $used
-                    set budget $value
-                    set worst_port $port
+                set direction [dict get $budgets $port direction]
+                foreach side $checks {
+                    set check [dict get {max setup min hold} $side]
+                    set key [list $instance $group $side]
+                    dict incr counts $key
+                    if {![dict exists $budgets $port $side]} {
+                        lappend problems "$instance/$port has no -$side budget in the partition's SDC"
+                        continue
+                    }
+                    set budget [dict get $budgets $port $side]
+                    set used [top_share $instance $port $direction $side]
+                    if {$used eq ""} {
+                        puts $report [format "%-8s %-14s %-5s %9.3f %9s %9s" $instance $port $check $budget - \
+                            "untimed"]
+                        continue
+                    }
+                    set margin [expr {$side eq "max" ? $budget - $used : $used - $budget}]
+                    puts $report [format "%-8s %-14s %-5s %9.3f %9.3f %9.3f" $instance $port $check $budget $used \
+                        $margin]
+                    if {![dict exists $summary $key worst] || $margin < [lindex [dict get $summary $key worst] 2]} {
+                        dict set summary $key worst [list $budget $used $margin $port]
+                    }
+                    if {$margin < 0} {
+                        lappend problems [format "%s %s misses its %s budget of %.3f ns by %.3f ns" $instance $port \
+                            $check $budget [expr {-$margin}]]
+                    }
                 }
             }
         }
-        if {$worst eq ""} {
-            note [format "%-8s %-14s %5d %9s %9s %9s %s" $instance $group $count - - - "no constrained path"]
-            continue
-        }
-        set margin [expr {$budget - $worst}]
-        note [format "%-8s %-14s %5d %9.3f %9.3f %9.3f %s" $instance $group $count $budget $worst $margin $worst_port]
-        if {$margin < 0} {
-            lappend problems [format "%s %s uses %.3f ns of its %.3f ns budget" $instance $worst_port $worst $budget]
+    }
+}
+
+note ""
+note [format "%-8s %-14s %-5s %5s %9s %9s %9s %s" partition group check ports budget used margin worst]
+foreach instance $partitions {
+    foreach group [dict keys $port_groups] {
+        foreach side $checks {
+            set key [list $instance $group $side]
+            if {![dict exists $counts $key]} {
+                continue
+            }
+            set count [dict get $counts $key]
+            set check [dict get {max setup min hold} $side]
+            if {![dict exists $summary $key worst]} {
+                note [format "%-8s %-14s %-5s %5d %9s %9s %9s %s" $instance $group $check $count - - - \
+                    "no constrained path"]
+                continue
+            }
+            lassign [dict get $summary $key worst] budget used margin port
+            note [format "%-8s %-14s %-5s %5d %9.3f %9.3f %9.3f %s" $instance $group $check $count $budget $used \
+                $margin $port]
         }
     }
 }
