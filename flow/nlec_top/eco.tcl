@@ -23,7 +23,9 @@ puts "routed, before repair:\n$before"
 # would keep stale wires.
 # One round with a full route again took the routed top from -0.272 ns to -0.023 ns at slow (top-route-5).
 set eco_rounds 1
-set eco_setup_margin 0.03
+# Sign-off times the slow corner with 1.12 times the extracted wire capacitance, so the flow's nominal extraction
+# reads setup about 0.12 ns better than sign-off (top-route-10: +0.033 ns here, -0.088 ns in sign-off).
+set eco_setup_margin 0.15
 proc cell_masters {} {
     set masters {}
     foreach inst [[ord::get_db_block] getInsts] {
