@@ -38,7 +38,7 @@ The table below is read from ``flow/bus/buses.csv``, which is also the input of 
   of the two rows of tables, over the block's width,
 - the path, the layers, the stations and the feedthroughs,
 - the length in mm, which is the half perimeter around the bit's two end points and any register between them,
-  for the longest bit of the bus.
+  for the longest bit of the bus. A pin of a table or a partition counts at its instance's centre.
 
 For a west-edge bus the station count leaves out the port register next to the pin, which every ``pP_`` bit
 has. The width counts every pin, so ``htrans[0]``, which the AHB slave does not use, is included, and so is

@@ -287,7 +287,8 @@ if {!$data_pins} {
     miss "no score table read data pin is connected"
 }
 if {[llength $far]} {
-    miss "[llength $far] capture flops stand over $capture_reach um from their table pins, for example [lrange $far 0 2]"
+    miss "[llength $far] capture flops stand over $capture_reach um from their table pins, for example\
+        [lrange $far 0 2]"
 }
 
 # PLACEMENT

@@ -143,7 +143,10 @@ test-check-top: $(TOP)/5_place.odb
 	    'if {$$flop eq $$table} { set flop [[lindex [[[$$table findITerm {A_DOUT[0]}] getNet] getITerms] 1] getInst] }' \
 	    '$$flop setLocation 200000 1200000' \
 	    'set port [[$$block findInst u_port3] getBBox]' \
-	    'foreach obstruction [$$block getObstructions] { set shape [$$obstruction getBBox]; if {[[$$shape getTechLayer] getName] eq "Metal2" && [$$shape xMin] + [$$shape xMax] == [$$port xMin] + [$$port xMax]} { odb::dbObstruction_destroy $$obstruction } }' \
+	    'foreach obstruction [$$block getObstructions] {' '    set shape [$$obstruction getBBox]' \
+	    '    if {[[$$shape getTechLayer] getName] ne "Metal2"} continue' \
+	    '    if {[$$shape xMin] + [$$shape xMax] == [$$port xMin] + [$$port xMax]} {' \
+	    '        odb::dbObstruction_destroy $$obstruction' '    }' '}' \
 	    'write_db $(TOP)/tests/bad_floorplan.odb' | $(top_openroad) > $(TOP)/tests/bad_floorplan.log 2>&1
 	@if $(TOP_ENV) ODB=$(TOP)/tests/bad_floorplan.odb $(OPENROAD) -no_init -no_splash -exit \
 	        flow/check_floorplan_top.tcl > $(TOP)/tests/check_bad_floorplan.log 2>&1; then \

@@ -179,6 +179,36 @@ the banks. The records beside this file give cause and fix.
      - 0
      - 0 (router)
      -
+   * - top-route-8
+     - nlec_top
+     - capture flops beside the tables, 100 um channel
+     - global route, 14 overflow (GRT-0116)
+     - -0.163 (after the tree)
+     - -1.165
+     - +0.037
+     - 14
+     -
+     -
+   * - top-route-9
+     - nlec_top
+     - capture flops in the middle of the 100 um channel
+     - global route, 3 overflow (GRT-0116)
+     - -0.514 (after the tree)
+     - -3.519
+     -
+     - 3
+     -
+     -
+   * - top-route-10
+     - nlec_top
+     - 120 um channel, grid straps on rows, partition margins blocked, diodes legalized
+     - GDS and sign-off (no record)
+     - -0.088 (sign-off, one endpoint); +0.033 (flow)
+     - -0.088
+     - +0.055
+     - 0
+     - 0 (router)
+     - 319,843
 
 Records:
 
@@ -188,4 +218,6 @@ Records:
 - top_place_1.rst: the top's placement, the partition answers that broke its budget, and the later regression (top-place-2).
 - top_route_1.rst: the top's clock tree and a global route that did not converge, with the cause.
 - top_route_2.rst: the floorplan rework of the top, its four routing passes and the routed repair.
+- top_route_3.rst: the capture flops beside the tables, the grid straps on rows, the blocked partition margins and
+  the routed top that followed.
 - signoff_1.rst: make signoff from a clean checkout, with both levels' verdicts and the own checks.

@@ -6,14 +6,28 @@ set ::clock_tree_built 1
 load_top_stage $build_dir/6_3_drt.odb $flow_sdc {slow fast}
 set block [ord::get_db_block]
 
+# EXTRACTION
+# The kit's extraction rules are nominal only, and sign-off times the slow corner with 1.12 times the extracted
+# capacitance and the fast corner with 0.88 times. With the nominal SPEF the flow read setup 0.12 ns better than
+# sign-off on the same routed top (top-route-10: +0.033 ns against -0.088 ns), so this stage reads one SPEF a corner,
+# scaled alike.
+proc extract_corners {prefix} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    foreach {corner factor} {slow 1.12 fast 0.88} {
+        adjust_rc -cc_factor $factor -gndc_factor $factor
+        write_spef ${prefix}_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner ${prefix}_$corner.spef
+    }
+}
+
 # PARASITICS
 # Repair starts from the routed wires. The resizer estimates only the nets that it changes. Extraction drops the
 # router's patches, so the database is written before each extraction, and the stage's database is the last
 # one written.
 write_db $build_dir/6_4_eco.odb
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_4_eco_before.spef
-read_spef $build_dir/6_4_eco_before.spef
+extract_corners $build_dir/6_4_eco_before
 set before [corner_slack {slow fast}]
 puts "routed, before repair:\n$before"
 
@@ -23,9 +37,7 @@ puts "routed, before repair:\n$before"
 # would keep stale wires.
 # One round with a full route again took the routed top from -0.272 ns to -0.023 ns at slow (top-route-5).
 set eco_rounds 1
-# Sign-off times the slow corner with 1.12 times the extracted wire capacitance, so the flow's nominal extraction
-# reads setup about 0.12 ns better than sign-off (top-route-10: +0.033 ns here, -0.088 ns in sign-off).
-set eco_setup_margin 0.15
+set eco_setup_margin 0.05
 proc cell_masters {} {
     set masters {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -105,12 +117,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     route_again
     write_db $build_dir/6_4_eco.odb
 
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build_dir/6_4_eco_round.spef
-    read_spef $build_dir/6_4_eco_round.spef
+    extract_corners $build_dir/6_4_eco_round
     puts "eco round $round, routed:\n[corner_slack {slow fast}]"
 }
-file delete $build_dir/6_4_eco_before.spef $build_dir/6_4_eco_round.spef
+foreach corner {slow fast} {
+    file delete $build_dir/6_4_eco_before_$corner.spef $build_dir/6_4_eco_round_$corner.spef
+}
 
 # ANTENNAS
 # Only a round that routed again can need a repair, and it leaves the global route that repair_antennas reads.
