@@ -1,7 +1,9 @@
 include = "signoff/nlec_top.limits.toml"
 design = "designs/nlec_top.json"
-# Four partitions and the top, read flat: every tool gets four times its usual time.
-patience = 4
+# Four partitions and the top, read flat. The kit's DRC deck took 20 minutes on the top's GDS alone (signoff-1),
+# and was stopped at its time-out after 94 minutes while other runs shared the machine (top-route-10), so every
+# tool gets eight times its usual time.
+patience = 8
 
 [files]
 synth = "build/nlec_top/1_synth.v"
