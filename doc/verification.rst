@@ -124,10 +124,14 @@ Runs
        following passes are disabled. ERR_LAG 3 with the error in the cycle of the transmit strobe, 2 and 9
        refused. Ages past 128 with AGE_SHIFT 0: ages saturate at 255 with retirement off, and entries retire at age
        130. A term with a true coefficient of 6 at the reset settings stays weak for more than 64 updates and
-       converges without retiring. Strobes stopped on one port while the scorer serves it: AHB to every region
+       converges without retiring. OUT_SHIFT 0 with products small enough that the lowest bit of the sum reaches
+       the replica. MU 0 with full-scale codes and errors, so the coefficients of every lane saturate negative and
+       then positive, with OUT_SHIFT 20 so that the replica shows them and the words read back after each half.
+       Strobes stopped on port 0 and then on port 1 while the scorer serves that port alone: AHB to every region
        completes, the scorer's command to the silent port is answered and the scorer stops when asked, and the
-       other ports go on being scored. Every promoted entry holds the delays of its term and NEW, and PROMOTIONS
-       counts them.
+       other ports go on being scored. Port 1 has room only in lane 0, from slot 4 on, so its promotions must pass
+       over the lane's first slots. Every promoted entry holds the delays of its term and NEW, takes the lowest
+       free slot of its lane, and PROMOTIONS counts them.
    * - ``+test=scorer``
      - Closed loop on port 0 with binary codes and an echo of the pairs (4, 11), (6, 13) and (5, 10) with gains
        80, -60 and 50, one in each lane, over full-scale stale words. The residual must fall to a sixteenth, and the three terms must be
@@ -182,7 +186,7 @@ Results
 -------
 
 Results of the twelve runs on the current RTL, from the sign-off bench check. Together they simulate about
-364,000 core cycles in 7.5 s.
+380,000 core cycles in 8.1 s.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +227,7 @@ Results of the twelve runs on the current RTL, from the sign-off bench check. To
      - 16,662
    * - ``corner``
      - pass
-     - 60,549
+     - 76,240
    * - ``scorer``
      - pass
      - 85,328
@@ -240,17 +244,27 @@ Results of the twelve runs on the current RTL, from the sign-off bench check. To
    * - ``bench_latency_spread_cycles``
      - 0
    * - line coverage
-     - 99.2 % (951 of 959)
+     - 99.4 % (967 of 973)
    * - branch coverage
-     - 98.2 % (377 of 384)
-   * - mutants caught, all modules
+     - 98.4 % (381 of 387)
+   * - mutants caught, all modules, top
      - 29 of 30
-   * - mutants caught, control logic
-     - 17 of 20
+   * - mutants caught, control logic, top
+     - 18 of 20
+   * - mutants caught, all modules, partition
+     - 30 of 30
+   * - mutants caught, control logic, partition
+     - 20 of 20
 
 The bench's own model agrees with every replica, list entry and bank word of the vector files. Six runs failed
 until the specification stated that STATUS.FREE does not depend on ENABLE. The bench had taken FREE to follow
 ``rsp_free``, which is 0 on a disabled port, while the RTL showed the lanes with room.
+
+Four checks of the ``corner`` run were added for mutants that had survived. A command to port 0 without strobes
+catches a partition that waits for a pass before it applies a command, because the scorer then never stops.
+OUT_SHIFT 0 catches a lost lowest bit of the sum, and MU 0 catches a negative coefficient saturated to the wrong
+value, which saturated replicas had hidden. Port 1 with room in lane 0 alone catches a command written to another
+lane's free slot or to the lane's first slot. The three mutants that still survive are listed under "Not tested".
 
 Decisions where the specification leaves room
 ---------------------------------------------
@@ -276,14 +290,21 @@ Not tested
 - A promotion of a third-order term by the scorer. A third-order product is at most half a pair product, so
   within a run of bench length no third-order correlation rises above the noise of the 105 pair scores. The
   third-order command fields are checked only through the score arithmetic and the term match of promoted pairs.
-- The exact cycle in which a command is applied against a retirement in the same or the next pass. The scorer
-  decides when its commands arrive, and the pins do not show it.
+- The exact cycle in which a command that arrives during a pass is applied, and so a command against a
+  retirement in the same or the next pass. The scorer decides when its commands arrive, and the pins do not show
+  it. Only a command to a port without strobes shows whether the partition waits for a pass.
 - The tie rule of the scorer (lowest term index wins), and PORT while several ports are served.
 - A write to SCORE_CTRL while RUN is set. The bench stops the scorer before it changes PORT_MASK.
-- The two cycles by which a lane's own reset synchronizer would hold the lane in test mode if its bypass failed.
-  No strobe reaches a lane that early through the input registers, so the pins cannot show it.
-- Three places in control logic that the mutants found unchecked: a command applied inside the slot issue
-  instead of at its end, a transfer taken while the slave is not idle, and the wait for BUSY before a LIST or
-  BANK access. The first needs the cycle of a scorer command, and the other two need a master that breaks the
-  AHB protocol or a pass still in the pipeline when the access arrives.
+- Three survivors of the mutant check that no legal stimulus at the pins can tell from the design:
+
+  - The partition's own reset flop in test mode. With ``scan_mode`` high it is bypassed, and without the bypass
+    the partition would leave reset one cycle later. In that cycle every strobe into the partition still comes
+    from a top register that was in reset, so every flop of the partition takes its reset value either way.
+  - A transfer taken while the slave is not idle. The slave holds ``hreadyout`` low in every such state, and
+    AHB-Lite gives the slave that owns the data phase its own ``hreadyout`` as ``hready``, so no legal master
+    can start one. The specification does not say what the slave does with such a start.
+  - The clearing of the configuration slave's BANK read counter in the state that waits for BUSY. Clearing it in
+    the idle state instead changes nothing, because every BANK read passes through both states and the counter
+    is used only during the read.
+
 - Scan shift, which the project's scan simulation covers, and timing, which sign-off covers.

@@ -1290,6 +1290,22 @@ module nlec_tb;
     return list_word(t, 1, 0);
   endfunction
 
+  // First word from start on that no valid entry of the lane holds
+  function automatic int free_word(int p, int lane, int start);
+    for (int n = 0; n < WORDS - 1; n++) begin
+      int word;
+      bit used;
+      word = (start + n) % (WORDS - 1);
+      used = 0;
+      for (int other = lane * 16; other < lane * 16 + 16; other++)
+        if (model[p].valid[other] && int'(model[p].entry[other][7:0]) == word)
+          used = 1;
+      if (!used)
+        return word;
+    end
+    return -1;
+  endfunction
+
   task automatic put_entry(int p, int e, int t, bit [31:0] bank_word, bit write_bank = 1);
     wr(part_addr(p, LIST + e), entry_word(t), "list setup");
     if (write_bank)
@@ -2245,6 +2261,8 @@ module nlec_tb;
     ahb_rsp_t rsps[$];
     bit [31:0] data;
     int active [4];
+    int silent_ports [2] = '{0, 1};
+    int full_scale [2] = '{-2048, 2047};
     int active_after;
     longint seen;
     int term;
@@ -2333,15 +2351,7 @@ module nlec_tb;
           int lane;
           int word;
           lane = e / 16;
-          for (word = (e * 7 + p * 13) % (WORDS - 1); ; word = (word + 1) % (WORDS - 1)) begin
-            bit used;
-            used = 0;
-            for (int other = lane * 16; other < lane * 16 + 16; other++)
-              if (model[p].valid[other] && int'(model[p].entry[other][7:0]) == word)
-                used = 1;
-            if (!used)
-              break;
-          end
+          word = free_word(p, lane, (e * 7 + p * 13) % (WORDS - 1));
           put_entry(p, e, word * LANES + lane, 32'hFFFF_FFFF, (e % 3) == 0);
         end
       wr(part_addr(p, CTRL), 32'd3, "enable");
@@ -2427,45 +2437,108 @@ module nlec_tb;
     echo_term[0].delete();
     echo_gain[0].delete();
 
-    // strobes stopped on one port while the scorer serves it
+    // OUT_SHIFT 0, with products small enough that the lowest bit of the sum reaches the replica
+    wr(part_addr(0, OUT_SHIFT), 32'd0, "OUT_SHIFT 0");
+    wr(part_addr(0, CTRL), 32'd1, "enable without adaptation");
+    code_small[0] = 20;
+    start_traffic(0, CODE_SMALL, ERROR_NONE, 26);
+    wait_cycles(24 * SYMBOL);
+    pause_traffic(0);
+    wr(part_addr(0, CTRL), 32'd2, "disable");
+    wr(part_addr(0, OUT_SHIFT), 32'd10, "OUT_SHIFT");
+
+    // MU 0 with full-scale codes and errors saturates every lane's coefficients, first negative and then positive.
+    // OUT_SHIFT 20 keeps the replica clear of its own saturation, so it shows the coefficients.
+    for (int lane = 0; lane < LANES; lane++) begin
+      put_entry(0, lane * 16 + 9, pair_term(0, 3 + lane), 32'h0);
+      put_entry(0, lane * 16 + 10, 108 + lane, 32'h0);   // (0, 0, 3 + lane)
+    end
+    wr(part_addr(0, MU), 32'd0, "MU 0");
+    wr(part_addr(0, OUT_SHIFT), 32'd20, "OUT_SHIFT 20");
+    code_small[0] = 127;
+    foreach (full_scale[i]) begin
+      bit [LANES-1:0] saturated;
+      wr(part_addr(0, CTRL), 32'd3, "enable");
+      error_range[0] = full_scale[i];
+      start_traffic(0, CODE_CONSTANT, ERROR_CONSTANT, 26);
+      saturated = '0;
+      for (int n = 0; n < 20; n++) begin
+        wait_cycles(SYMBOL);
+        for (int e = 0; e < ENTRIES; e++)
+          if (model[0].valid[e] && model[0].bank[(e / 16) * 256 + int'(model[0].entry[e][7:0])][31:8]
+              == ((full_scale[i] < 0) ? 24'h80_0000 : 24'h7F_FFFF))
+            saturated[e / 16] = 1;
+      end
+      pause_traffic(0);
+      if (saturated != '1)
+        fail($sformatf("bench: error %0d saturated only lanes 0b%03b", full_scale[i], saturated));
+      wr(part_addr(0, CTRL), 32'd2, "disable");
+      for (int e = 0; e < ENTRIES; e++)
+        if (model[0].valid[e])
+          check_read(part_addr(0, BANK + (e / 16) * 256 + int'(model[0].entry[e][7:0])), "saturated word");
+    end
+    error_range[0] = 2047;
+    wr(part_addr(0, MU), 32'd10, "MU");
+    wr(part_addr(0, OUT_SHIFT), 32'd10, "OUT_SHIFT");
+
+    // strobes stopped on one port while the scorer serves it, port 0 first and then port 1
     for (int p = 1; p < 4; p++)
       pause_traffic(p);
     for (int p = 0; p < 4; p++) begin
       wr(part_addr(p, CTRL), 32'd0, "adapt off");
+      // Port 1 keeps room in lane 0 alone, in slots 4 to 9, so every promotion there must pass over the lane's
+      // first slots.
+      if (p == 1)
+        for (int e = 0; e < ENTRIES; e++) begin
+          bit room;
+          room = (e >= 4) && (e <= 9);
+          if (room && model[p].valid[e])
+            wr(part_addr(p, LIST + e), 32'h0, "free");
+          else if (!room && !model[p].valid[e])
+            put_entry(p, e, free_word(p, e / 16, e * 5) * LANES + e / 16, 32'h0, 0);
+        end
       wr(part_addr(p, CTRL), 32'd1, "enable without adaptation");
-      active[p] = model[p].active_count();
     end
     wr(PROMOTE_ADDR, 32'd0, "PROMOTE_LEVEL 0");
-    wr(SCORE_CTRL_ADDR, 32'h0000_8421, "RUN on port 1");
     for (int p = 0; p < 4; p++)
       start_traffic(p, CODE_RANDOM, ERROR_RANDOM, 26);
-    // several promotions, so that lanes 0 and 1 of port 1 both take commands
-    for (int i = 0; i < 4; i++) begin
-      wait_active_above(1, active[1], 4000, active_after, seen);
-      if (active_after <= active[1])
-        fail("no promotion to port 1 with strobes running");
-      active[1] = active_after;
+    foreach (silent_ports[i]) begin
+      int silent;
+      silent = silent_ports[i];
+      read_active(silent, active[silent]);
+      wr(SCORE_CTRL_ADDR, 32'h0000_8401 | (32'h10 << silent), "RUN on the port to be silenced");
+      // several promotions, so that two lanes of the port take commands
+      for (int n = 0; n < 4; n++) begin
+        wait_active_above(silent, active[silent], 4000, active_after, seen);
+        if (active_after <= active[silent])
+          fail($sformatf("no promotion to port %0d with strobes running", silent));
+        active[silent] = active_after;
+      end
+      // The next sweep has its window by now and ends about 350 cycles later, with no strobe to come.
+      wait_cycles(400 - int'(core_cycle - seen));
+      tx_on[silent] = 0;
+      wait_cycles(64);
+      reqs.delete();
+      reqs.push_back(request(0, ID_ADDR));
+      reqs.push_back(request(1, PROMOTE_ADDR, 32'd0));
+      reqs.push_back(request(0, score_addr(silent, 3, 0)));
+      for (int p = 0; p < 4; p++) begin
+        reqs.push_back(request(0, part_addr(p, MU)));
+        reqs.push_back(request(1, part_addr(p, RETIRE_AGE), 32'd64));
+        reqs.push_back(request(0, part_addr(p, RETIRE_AGE)));
+      end
+      transfers(reqs, rsps, "ahb with a silent port");
+      // The sweep ends about 750 cycles after the last command. If the partition left the next command
+      // unanswered, the scorer would never stop.
+      wait_cycles(900 - int'(core_cycle - seen));
+      read_active(silent, active_after);
+      $display("bench: port %0d silent: %0d entries before the command, %0d after", silent, active[silent],
+               active_after);
+      wr(SCORE_CTRL_ADDR, 32'h0000_8400 | (32'h10 << silent), "RUN off");
+      wait_stopped($sformatf("port %0d silent", silent));
+      if (silent != 1)
+        resume_traffic(silent);
     end
-    wait_cycles(400 - int'(core_cycle - seen));
-    tx_on[1] = 0;
-    wait_cycles(64);
-    reqs.delete();
-    reqs.push_back(request(0, ID_ADDR));
-    reqs.push_back(request(1, PROMOTE_ADDR, 32'd0));
-    reqs.push_back(request(0, score_addr(1, 3, 0)));
-    for (int p = 0; p < 4; p++) begin
-      reqs.push_back(request(0, part_addr(p, MU)));
-      reqs.push_back(request(1, part_addr(p, RETIRE_AGE), 32'd64));
-      reqs.push_back(request(0, part_addr(p, RETIRE_AGE)));
-    end
-    transfers(reqs, rsps, "ahb with port 1 silent");
-    // The sweep ends about 750 cycles after the last command. If the partition left the next command
-    // unanswered, the scorer would never stop.
-    wait_cycles(900 - int'(core_cycle - seen));
-    read_active(1, active_after);
-    $display("bench: port 1 silent: %0d entries before the command, %0d after", active[1], active_after);
-    wr(SCORE_CTRL_ADDR, 32'h0000_8420, "RUN off");
-    wait_stopped("port 1 silent");
 
     // the other ports go on being scored while port 1 stays silent
     for (int p = 0; p < 4; p++)
