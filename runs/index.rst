@@ -209,6 +209,16 @@ the banks. The records beside this file give cause and fix.
      - 0
      - 0 (router)
      - 319,843
+   * - top-route-11
+     - nlec_top
+     - b3ed1c7 (ECO on scaled extraction, partition clock pins aligned)
+     - GDS and sign-off with --record
+     - +0.183 (sign-off)
+     - 0
+     - +0.077 (sign-off)
+     - 0
+     - 0 (router)
+     - 360,128
 
 Records:
 

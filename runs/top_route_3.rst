@@ -1,4 +1,4 @@
-Capture flops beside the tables, grid straps on rows and blocked partition margins (top-route-8 to top-route-10)
+Capture flops beside the tables, grid straps on rows and blocked partition margins (top-route-8 to top-route-11)
 ================================================================================================================
 
 Sign-off of the routed top (signoff-1) failed on the score tables' read path, on the power grid and on wires in
@@ -137,6 +137,52 @@ The flow read +0.033 ns where sign-off read -0.088 ns on the same database. Sign
 neither. A margin of 0.15 ns in the ECO round was tried first: on the flow's head of 07350e0 the round stopped at
 +0.106 ns, about -0.01 ns in sign-off's terms. The ECO stage now scales its extraction as sign-off does
 (``adjust_rc``), writes one SPEF a corner and repairs to 0.05 ns.
+
+Partition clock pins and the flow's head (top-route-11)
+-------------------------------------------------------
+
+The flat run of signoff-1, once every net had its parasitics, showed the partitions' registers 0.56 to 0.63 ns
+ahead of the top's at slow. The tree had lined the four clock pins up with each other only. The partition's
+abstract now writes its registers' mean clock arrival after the pin for each corner (1.616 ns at slow, 0.736 ns at
+fast), and the top brings each pin to the top's mean less that figure, at the tree on estimated wires and again in
+the ECO round on extracted ones. On the routed top the pins needed one to four more buffers:
+
+.. code-block:: text
+
+   partition clock pins: target 1.888 ns at slow
+   u_port0: clock pin at 1.858 ns after 4 buffers
+   u_port1: clock pin at 1.833 ns after 2 buffers
+   u_port2: clock pin at 1.857 ns after 1 buffers
+   u_port3: clock pin at 1.890 ns after 2 buffers
+
+The flow's head of 07350e0 (ECO margin 0.15 ns on the nominal extraction) routed clean and its round stopped at
++0.106 ns. Its ECO stage then stopped on a script fault, because its script was edited while it ran, and that
+build was not used further. With the scaled extraction of b3ed1c7, the same routed database went through the ECO
+stage in a build of its own (top-route-11): 25 cells changed, every net routed again, two antenna rounds, no
+router fault, and the final stage and the GDS passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-route-10
+     - top-route-11
+   * - routed, before the ECO round (flow)
+     - -0.027 ns (nominal)
+     - -0.212 ns (scaled)
+   * - final database, nominal extraction
+     - +0.033 ns
+     - +0.272 ns, hold +0.061 ns at fast
+   * - final database, scaled as sign-off
+     -
+     - +0.055 ns, hold +0.054 ns at fast
+   * - sign-off, setup at slow
+     - -0.088 ns
+     - +0.183 ns, hold +0.077 ns
+
+Within the ECO session the figures after the full route again read -0.226 ns at slow, where a fresh session on
+the final database reads +0.055 ns with the same scaled SPEF. The cause was not found. The stage's report is
+therefore not taken as the result, and the sign-off run is.
 
 Incremental route, tried again
 ------------------------------
