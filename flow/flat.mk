@@ -25,7 +25,7 @@ check-bus-table:
 	@mkdir -p $(BUS)
 	$(call bus_check,$(BUS_TABLE)) > $(BUS)/check_bus_table.log 2>&1 || { grep MISS $(BUS)/check_bus_table.log; \
 	    tail -1 $(BUS)/check_bus_table.log; exit 1; }
-	@grep -c "^NOT CHECKED" $(BUS)/check_bus_table.log | xargs -I{} echo "{} items not checked on $(BUS_ODB)"
+	@echo "$$(grep -c '^NOT CHECKED' $(BUS)/check_bus_table.log) items not checked on $(BUS_ODB)"
 	@tail -1 $(BUS)/check_bus_table.log
 
 # A copy of the table with a wrong width and a wrong station count must fail on both.
@@ -108,8 +108,8 @@ test-flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_PORT_NETLIST) $(FLAT)/nlec_port.fun
 	@$(call flat_session,func,slow,$(FLAT_TEST)/port_net_left_out.txt,$(FLAT_TEST_PORT_SPEF),$(call flat_top_spef,slow)) \
 	    > $(FLAT_TEST)/port_net_left_out.log 2>&1 & port_job=$$!; \
 	$(call flat_session,func,slow,$(FLAT_TEST)/top_spef_left_out.txt,$(call flat_port_spef,slow),) \
-	    > $(FLAT_TEST)/top_spef_left_out.log 2>&1; top_status=$$?; \
-	wait $$port_job; port_status=$$?; \
+	    > $(FLAT_TEST)/top_spef_left_out.log 2>&1 && top_status=0 || top_status=$$?; \
+	wait $$port_job && port_status=0 || port_status=$$?; \
 	test $$port_status != 0 || { echo "flat timing passed the partition's SPEF without one net"; exit 1; }; \
 	test $$top_status != 0 || { echo "flat timing passed a run without the top's SPEF"; exit 1; }
 	@grep -q "^partition drivers without full parasitics: 4$$" $(FLAT_TEST)/port_net_left_out.txt

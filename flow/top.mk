@@ -157,12 +157,12 @@ test-check-top: $(TOP)/5_place.odb
 	@grep -q "no Metal2 obstruction covers partition u_port3" $(TOP)/tests/check_bad_floorplan.log
 	@echo "check_floorplan_top fails on the bad floorplan, as it must"
 
-# The routed part must fail on a DEF with one signal wire put into the fuse keep-out, 50 um inside the die's
-# south-east corner.
+# The routed part must fail on a DEF with one signal wire, in its NETS section, put into the fuse keep-out 50 um
+# inside the die's south-east corner.
 test-check-top-final: $(TOP)/6_final.odb
 	@mkdir -p $(TOP)/tests
 	cp $< $(TOP)/tests/bad_final.odb
-	awk '/^DIEAREA/ { x = $$7 - 50000 } !done && / ROUTED Metal/ { print; \
+	awk '/^DIEAREA/ { x = $$7 - 50000 } /^NETS / { nets = 1 } nets && !done && / ROUTED Metal/ { print; \
 	    printf "      NEW Metal3 ( %d 50000 ) ( %d 50000 )\n", x, x + 10000; done = 1; next } { print }' \
 	    $(TOP)/6_final.def > $(TOP)/tests/bad_final.def
 	@if $(TOP_ENV) ODB=$(TOP)/tests/bad_final.odb $(OPENROAD) -no_init -no_splash -exit \
