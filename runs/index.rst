@@ -219,6 +219,16 @@ the banks. The records beside this file give cause and fix.
      - 0
      - 0 (router)
      - 360,128
+   * - signoff-2
+     - both
+     - b3ed1c7, clean checkout
+     - GDS and sign-off, partition PASS, top PASS
+     - +0.183 (top, sign-off)
+     - 0
+     - +0.077 (top, sign-off)
+     - 0
+     - 0 (both, sign-off)
+     - 360,128 (top)
 
 Records:
 
@@ -231,3 +241,4 @@ Records:
 - top_route_3.rst: the capture flops beside the tables, the grid straps on rows, the blocked partition margins and
   the routed top that followed.
 - signoff_1.rst: make signoff from a clean checkout, with both levels' verdicts and the own checks.
+- signoff_2.rst: the second make signoff from a clean checkout, with both levels at SIGNOFF PASS.

@@ -9,44 +9,41 @@ scorer promotes strong terms from the pool of 665. The design is four copies of 
 
 ![routed top](runs/images/nlec_top.png)
 
-The routed top of run signoff-1: the four partitions, the strip with the score tables at its east end facing
-the channel between their rows, and the east column with the AHB slave and the fuse keep-out at its south end.
+The routed top of run signoff-2: the four partitions, the strip with the score tables at its east end facing the
+channel between their rows, and the east column with the AHB slave and the fuse keep-out at its south end.
 
 ## Targets and results
 
-Figures come from run signoff-1 (`make signoff` from a clean checkout of bb779b1, runs/signoff_1.rst) unless the
-run column names another.
+Figures come from run signoff-2 (`make signoff` from a clean checkout of b3ed1c7, runs/signoff_2.rst) unless the
+run column names another. Its top is the same layout as run top-route-11, whose figures stand in
+runs/signoff.csv.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 7.5 ns at slow with 5% OCV, both modes | setup +0.005 ns, hold +0.068 ns at slow and +0.041 ns at fast (sign-off) | signoff-1 |
-| core clock, top | 7.5 ns at slow | placed WNS +0.013 ns (target -0.375 ns); routed setup -0.383 ns at slow in sign-off (79 endpoints, the east tables' read data into the capture flops), hold met | top-route-5, signoff-1 |
+| core clock, partition | 7.5 ns at slow with 5% OCV, both modes | setup +0.005 ns, hold +0.068 ns at slow and +0.041 ns at fast (sign-off) | signoff-2 |
+| core clock, top | 7.5 ns at slow | setup +0.183 ns at slow, hold +0.210 ns at slow and +0.077 ns at fast (sign-off) | signoff-2 |
+| flat timing across the hierarchy | both modes closed | hold met in both modes and corners, shift met; func at slow misses on 21 scan ports (up to 1.059 ns over their budget) and by 0.155 ns inside the partitions | signoff-2 |
 | replica interval | 16 cycles | 16 | bench workload, CI |
-| latency, transmit to replica | 36 cycles or fewer, equal on every port | 30, spread 0 on RTL and on both levels' final netlists | bench workload; check-gates-top in signoff-1 |
-| partition size | about 19,000 cells (ceiling 38,000) | 29,734 cells, 3,246 flops, 3 banks (three lanes) | signoff-1 |
-| top size | about 11,000 cells of its own (ceiling 22,000) | 14,630 logic cells, 15,792 with buffers and ties (sign-off size passes) | signoff-1 |
-| partition utilization | 54% | 53.2% placed (own check), 56.3% routed | signoff-1 |
-| plain channels | 40 um or less | 39.84 um | signoff-1 |
-| fuse keep-out | no cell, SRAM, signal wire or via | none found by the floorplan check on the routed top of signoff-1 (the check stopped on a script fault in that run and was run again, corrected, on its database) | signoff-1 |
-| TopMetal2 spacing (TM2.bR) | 5 um between lines wider than 5 um | 10.000 um at the closest, no violation (own check on the top's GDS) | signoff-1 |
-| partition DRC and LVS | clean | no DRC marker, LVS clean | signoff-1 |
-| top LVS | clean | one VDD to VSS short at the west registers (Metal5, x 25 um) | signoff-1 |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.036% at 31.8 mW; top 0.062% at 149.2 mW | signoff-1 |
-| coverage | 90% of lines and branches | 99.1% and 97.6% | signoff-1 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | CI |
+| latency, transmit to replica | 36 cycles or fewer, equal on every port | 30, spread 0 on RTL and on both levels' final netlists | bench workload; check-gates-top in signoff-2 |
+| partition size | about 19,000 cells (ceiling 38,000) | 29,734 cells, 3,246 flops, 3 banks (three lanes) | signoff-2 |
+| top size | about 11,000 cells of its own (ceiling 22,000) | 14,630 logic cells, 15,792 with buffers and ties | signoff-2 |
+| partition utilization | 54% | 56.3% routed | signoff-2 |
+| plain channels | 40 um or less | 39.84 um | signoff-2 |
+| fuse keep-out | no cell, SRAM, signal wire or via | none found by the floorplan check on the routed top | signoff-2 |
+| TopMetal2 spacing (TM2.bR) | 5 um between lines wider than 5 um | 10.000 um at the closest, no violation (own check on the top's GDS) | signoff-2 |
+| bus table | stations, layers and feedthroughs as stated | 308 items passed on the routed top | signoff-2 (rerun of the check) |
+| DRC and LVS | clean | no DRC marker, LVS clean, at both levels | signoff-2 |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.036% at 31.8 mW; top 0.055% at 149.1 mW | signoff-2 |
+| coverage | 90% of lines and branches | partition 99.1% and 97.6%, top 99.2% and 98.2% | signoff-2 |
+| mutants | 26 of 30, 14 of 20 | partition 30 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | bench after ce419e9 |
 
-The design is not signed off. The partition gives SIGNOFF PASS. The top is routed and streamed to GDS, and its
-sign-off fails on setup (-0.383 ns), electrical limits (the tables' read outputs loaded with up to 102 fF
-against 64 fF, four clock buffers with 16 loads, `scan_mode` unbuffered with a 4.3 ns slew), routing and LVS
-(one VDD to VSS short on Metal5 at the west registers, and minimum-area faults from patches that the ECO stage's
-extraction dropped), crossings (entries named without the netlist's `_reg`) and one unread input
-(`htrans[0]`). Every open item is listed with its figure in signoff/pending. Commits after bb779b1 correct the
-crossing names, the unread input and the ECO stage's patches, turn on one ECO round (which took the same routed
-top from -0.272 ns to -0.023 ns at slow in a build of its own, runs/top_route_2.rst) and buffer the `scan_mode`
-tree; none of them has been through sign-off. At the flow's head the routed top reads -0.111 ns at slow after
-its ECO round, and its final stage stops on three antenna diodes that straddle the scorer region's edge (run
-top-route-7), so it has no GDS. The capture flops' loads on the tables and the clock buffers with
-16 loads are not mended.
+Both levels give SIGNOFF PASS in signoff-2. The design is not signed off as a whole, because the project's flat
+timing across the hierarchy still misses in `func` at slow: the partitions' scan ports, which the top does not
+register, need more than the 60% share that the partition's constraints leave the top, and one clock-gate enable
+inside each partition reads 0.155 ns short in the flat run while the partition's own sign-off passes it.
+signoff/pending lists both with their figures. In signoff-2 three own steps failed on faults of their make rules
+(the bus check, the routed floorplan check's bad-input test and the flat timing test); the rules were corrected
+and the steps passed when run again on that run's databases.
 
 ## RTL freeze
 
