@@ -51,7 +51,8 @@ Three steps failed on faults of the project's make rules, not of the design:
 
 The rules were corrected in the next commit and the three steps run again on this run's databases:
 ``check-bus-table`` 308 passed, ``test-check-top-final`` fails on the bad DEF as it must (``cfg_ack[0]`` routed
-through the fuse keep-out), and ``test-flat-timing`` as given below.
+through the fuse keep-out), and ``test-flat-timing`` fails on both bad inputs as it must (4 partition drivers
+without parasitics in the SPEF without one net, 22,875 top drivers in the run without the top's SPEF).
 
 Flat timing
 -----------
