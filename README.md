@@ -34,8 +34,8 @@ runs/signoff.csv.
 | bus table | stations, layers and feedthroughs as stated | 308 items passed on the routed top | signoff-2 (rerun of the check) |
 | DRC and LVS | clean | no DRC marker, LVS clean, at both levels | signoff-2 |
 | static IR drop | 2.0% partition, 1.0% top | partition 0.036% at 31.8 mW; top 0.055% at 149.1 mW | signoff-2 |
-| coverage | 90% of lines and branches | partition 99.1% and 97.6%, top 99.2% and 98.2% | signoff-2 |
-| mutants | 26 of 30, 14 of 20 | partition 30 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | bench after ce419e9 |
+| coverage | 90% of lines and branches | partition 99.1% and 97.6%, top 99.4% and 98.4% | signoff-2 |
+| mutants | 26 of 30, 14 of 20 | top 29 of 30 and 18 of 20; partition 27 of 30 and 20 of 20 with the bench before ce419e9, whose sign-off ran before that commit was pulled (30 of 30 with the new bench in a bench and mutants run of its own, not yet in a sign-off run) | signoff-2 |
 
 Both levels give SIGNOFF PASS in signoff-2. The design is not signed off as a whole, because the project's flat
 timing across the hierarchy still misses in `func` at slow: the partitions' scan ports, which the top does not
