@@ -240,19 +240,6 @@ proc loads_through_buffers {net} {
     return $loads
 }
 
-proc has_reset {inst} {
-    set net [[$inst findITerm RESET_B] getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-            return 0
-        }
-    }
-    return 1
-}
-
 set scan_masters [dict values $scan_cells]
 set scan_flops {}
 foreach inst [$block getInsts] {

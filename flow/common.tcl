@@ -171,3 +171,114 @@ proc bank_arrival {bank corner} {
     }
     return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
 }
+
+# RESETS
+# A flop without a reset in the RTL has its RESET_B tied high.
+proc has_reset {inst} {
+    set net [[$inst findITerm RESET_B] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# CELL MAPPING
+# Both levels map their coarse netlist to the kit's cells in the same way. The delay-oriented ABC script maps
+# for the clock period, and the buffers that it adds are removed in the floorplan. Every flop is named after the
+# register bit that it holds.
+proc map_cells {liberty dont_use_args period_ps} {
+    techmap -map $::latch_map
+    dfflibmap -liberty $liberty {*}$dont_use_args
+    opt
+
+    setundef -zero
+    set constraint_file $::build_dir/abc.constr
+    set constraint [open $constraint_file w]
+    puts $constraint "set_driving_cell $::abc_driver"
+    puts $constraint "set_load $::abc_load_ff"
+    close $constraint
+    set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+    abc -script $abc_script -liberty $liberty {*}$dont_use_args -constr $constraint_file -D $period_ps
+
+    splitnets
+    opt_clean -purge
+    yosys rename -wire -suffix _reg t:sg13g2_*df*
+    hilomap -singleton -hicell {*}$::tie_hi_cell -locell {*}$::tie_lo_cell
+}
+
+# STAGE REPORTS
+# Endpoints at both corners, electrical violators and area, and on request the clock tree and the worst paths.
+proc stage_reports {prefix sections} {
+    file delete ${prefix}_endpoints.txt ${prefix}_clock.txt
+    foreach corner {slow fast} {
+        if {"clock" in $sections} {
+            report_clock_skew -setup -scenes $corner >> ${prefix}_clock.txt
+            report_clock_skew -hold -scenes $corner >> ${prefix}_clock.txt
+            report_clock_latency -scenes $corner >> ${prefix}_clock.txt
+        }
+        report_checks -path_delay max -scenes $corner -group_path_count 30 -format end >> ${prefix}_endpoints.txt
+        report_checks -path_delay min -scenes $corner -group_path_count 30 -format end >> ${prefix}_endpoints.txt
+    }
+    if {"paths" in $sections} {
+        report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} \
+            -format full_clock > ${prefix}_paths.txt
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.txt
+    report_design_area
+}
+
+# DETAILED ROUTE
+# Antenna repair adds diodes and routes again, up to the same count of rounds as at global route. The level's
+# own steps after each repair are given as a script.
+proc route_detailed {stage after_repair} {
+    set drc_report $::report_dir/${stage}_drc.rpt
+    detailed_route -output_drc $drc_report -output_maze $::report_dir/${stage}_maze.log \
+        -droute_end_iter $::route_end_iteration -drc_report_iter_step 5 -verbose 1
+
+    set round 0
+    while {[check_antennas] && $round < $::antenna_iterations} {
+        repair_antennas $::antenna_cell
+        uplevel #0 $after_repair
+        supply_connections
+        detailed_route -output_drc $drc_report -droute_end_iter $::route_end_iteration -verbose 1
+        incr round
+    }
+    check_antennas -report_file $::report_dir/${stage}_antennas.txt
+
+    set markers 0
+    if {[file exists $drc_report]} {
+        set markers [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
+    }
+    set summary [open $::report_dir/$stage.txt w]
+    puts $summary [format "%-22s %d" router_markers $markers]
+    puts $summary [format "%-22s %d" antenna_rounds $round]
+    close $summary
+    puts [exec cat $::report_dir/$stage.txt]
+    report_design_area
+}
+
+# FINAL VIEWS
+# Plain fill cells only, because the kit's decap cells break M1.b. Database and DEF are written before
+# extraction, which drops the router's patches.
+proc write_final_views {} {
+    filler_placement $::fill_cells
+    supply_connections
+    check_placement -verbose
+    foreach net {VDD VSS} {
+        check_power_grid -net $net
+    }
+
+    write_db $::build_dir/6_final.odb
+    write_sdc $::build_dir/6_final.sdc
+    write_def $::build_dir/6_final.def
+    write_verilog -remove_cells $::fill_cells $::build_dir/6_final.v
+
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::build_dir/6_final.spef
+    read_spef $::build_dir/6_final.spef
+}

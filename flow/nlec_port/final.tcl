@@ -6,26 +6,8 @@ set ::clock_tree_built 1
 load_stage $build_dir/5_2_drt.odb $flow_sdc $port_macros {slow fast}
 set block [ord::get_db_block]
 
-# FILL
-# Plain fill cells only, because the kit's decap cells break M1.b.
-filler_placement $fill_cells
-supply_connections
-check_placement -verbose
-foreach net {VDD VSS} {
-    check_power_grid -net $net
-}
-
-# FINAL VIEWS
-# Database and DEF are written before extraction, which drops the router's patches.
-write_db $build_dir/6_final.odb
-write_sdc $build_dir/6_final.sdc
-write_def $build_dir/6_final.def
-write_verilog -remove_cells $fill_cells $build_dir/6_final.v
-
-# PARASITICS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
+# FILL AND FINAL VIEWS
+write_final_views
 
 # REPORTS
 set prefix $report_dir/6_final
@@ -33,11 +15,4 @@ set summary [open $prefix.txt w]
 puts $summary [corner_slack {slow fast}]
 close $summary
 puts [exec cat $prefix.txt]
-foreach corner {slow fast} {
-    report_checks -path_delay max -scenes $corner -group_path_count 30 -format end >> ${prefix}_endpoints.txt
-    report_checks -path_delay min -scenes $corner -group_path_count 30 -format end >> ${prefix}_endpoints.txt
-    report_clock_skew -setup -scenes $corner >> ${prefix}_clock.txt
-    report_clock_latency -scenes $corner >> ${prefix}_clock.txt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.txt
-report_design_area
+stage_reports $prefix clock

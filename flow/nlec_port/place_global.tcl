@@ -60,20 +60,6 @@ proc may_be_synchronizer {inst} {
     return [expr {[[[lindex $loads 0] getMTerm] getName] eq "D"}]
 }
 
-# A flop without a reset in the RTL has its RESET_B tied high.
-proc has_reset {inst} {
-    set net [[$inst findITerm RESET_B] getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-            return 0
-        }
-    }
-    return 1
-}
-
 proc order_by_neighbour {flops x y} {
     set order {}
     while {[llength $flops]} {

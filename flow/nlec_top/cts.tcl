@@ -263,7 +263,6 @@ write_stage $build_dir 6_1_cts
 
 # REPORTS
 set prefix $report_dir/6_1_cts
-file delete ${prefix}_clock.txt ${prefix}_endpoints.txt
 set summary [open $prefix.txt w]
 puts $summary [corner_slack {slow fast}]
 foreach corner {slow fast} {
@@ -279,13 +278,4 @@ foreach corner {slow fast} {
 close $summary
 puts [exec cat $prefix.txt]
 
-foreach corner {slow fast} {
-    report_clock_skew -setup -scenes $corner >> ${prefix}_clock.txt
-    report_clock_skew -hold -scenes $corner >> ${prefix}_clock.txt
-    report_clock_latency -scenes $corner >> ${prefix}_clock.txt
-    report_checks -path_delay max -scenes $corner -group_path_count 30 -format end >> ${prefix}_endpoints.txt
-    report_checks -path_delay min -scenes $corner -group_path_count 30 -format end >> ${prefix}_endpoints.txt
-}
-report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -format full_clock \
-    > ${prefix}_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.txt
+stage_reports $prefix {clock paths}

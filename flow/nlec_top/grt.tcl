@@ -114,19 +114,11 @@ estimate_parasitics -global_routing
 
 # REPORTS
 set prefix $report_dir/6_2_grt
-file delete ${prefix}_endpoints.txt
 set summary [open $prefix.txt w]
 puts $summary [format "%-22s %d" edge_diodes $diodes]
 puts $summary [corner_slack {slow fast}]
 close $summary
 puts [exec cat $prefix.txt]
-foreach corner {slow fast} {
-    report_checks -path_delay max -scenes $corner -group_path_count 30 -format end >> ${prefix}_endpoints.txt
-    report_checks -path_delay min -scenes $corner -group_path_count 30 -format end >> ${prefix}_endpoints.txt
-}
-report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -format full_clock \
-    > ${prefix}_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.txt
-report_design_area
+stage_reports $prefix {paths}
 
 write_stage $build_dir 6_2_grt

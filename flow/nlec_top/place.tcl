@@ -106,21 +106,6 @@ proc fed_by_logic {inst} {
     return 0
 }
 
-# A flop without a reset in the RTL has its RESET_B tied high. The chain's last flop needs a reset, because
-# scan_out is otherwise unknown after reset until the first shift.
-proc has_reset {inst} {
-    set net [[$inst findITerm RESET_B] getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-            return 0
-        }
-    }
-    return 1
-}
-
 proc by_location {flops axis} {
     set keyed {}
     foreach flop $flops {
@@ -136,6 +121,7 @@ proc restitch {bit flops} {
     set by_y [by_location $flops y]
     set order [concat [lreverse [by_location [lrange $by_y $half end] x]] \
         [by_location [lrange $by_y 0 [expr {$half - 1}]] x]]
+    # The chain's last flop needs a reset, because scan_out is otherwise unknown after reset until the first shift.
     set last [lindex [lsearch -all -exact [lmap flop $order {expr {[fed_by_logic $flop] && [has_reset $flop]}}] 1] end]
     if {$last eq ""} {
         error "chain $bit: no flop with a reset that logic feeds"

@@ -45,27 +45,8 @@ flatten
 synth -top $design -run fine: -noabc
 opt -purge
 
-# SEQUENTIAL MAPPING
-techmap -map $latch_map
-dfflibmap -liberty $liberty {*}$dont_use_args
-opt
-
-# COMBINATIONAL MAPPING
-# The delay-oriented script maps for the core period. The buffers that it adds are removed in the floorplan.
-setundef -zero
-set constraint_file $build_dir/abc.constr
-set constraint [open $constraint_file w]
-puts $constraint "set_driving_cell $abc_driver"
-puts $constraint "set_load $abc_load_ff"
-close $constraint
-set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
-abc -script $abc_script -liberty $liberty {*}$dont_use_args -constr $constraint_file -D $clock_period_ps
-
-# NAMES
-splitnets
-opt_clean -purge
-yosys rename -wire -suffix _reg t:sg13g2_*df*
-hilomap -singleton -hicell {*}$tie_hi_cell -locell {*}$tie_lo_cell
+# CELL MAPPING
+map_cells $liberty $dont_use_args $clock_period_ps
 
 # NETLIST
 set stat_libs [list -liberty $liberty -liberty [partition_lib slow]]
