@@ -67,8 +67,23 @@ proc spef_design {file} {
     return $design
 }
 
+# LIBRARIES
+# Sign-off times both levels with the flow platform's Liberty views where the platform has them, and the kit's
+# own views elsewhere. The flat run reads the same, so that it differs from the two sign-offs only by the
+# hierarchy. The flow itself reads the kit's standard-cell views, a later revision that is about 2% slower.
+proc signoff_lib {file} {
+    set copy $::platform_dir/lib/[file tail $file]
+    return [expr {[file exists $copy] ? $copy : $file}]
+}
+set libraries [list [signoff_lib [stdcell_lib $corner]]]
+foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+    lappend libraries [signoff_lib [macro_lib $macro $corner]]
+}
+foreach library $libraries {
+    read_liberty $library
+}
+
 # DESIGN
-read_corner_libs $corner {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 read_verilog $::env(PORT_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design nlec_top
@@ -118,6 +133,9 @@ note "top parasitics   [expr {$top_spef eq "" ? "none" : $top_spef}]"
 note "port netlist     $::env(PORT_NETLIST)"
 note "port parasitics  $port_spef"
 note "clocks           [expr {$::clock_tree_built ? "propagated" : "ideal (top has no clock tree)"}]"
+foreach library $libraries {
+    note "liberty          $library"
+}
 
 # ANNOTATION
 # A driver that nothing loads (a clock tree's dummy load, an SRAM output or an input port that is not used) has no
