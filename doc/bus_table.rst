@@ -19,12 +19,15 @@ partition row:
   along the north band to the register block. The scan buses take the same way from the north pins, and those of
   the south partitions then cross the strip.
 
-Every bus is registered at both ends and no register stage is added on the way (``STATIONS`` = 0), so each bus
-has the whole top share of one core cycle. The top registers each partition answer (``cfg_ack``, ``cfg_err``,
-``cfg_rdata``, ``rsp_valid``, ``rsp_code``, ``rsp_free``) where it enters the top, in a flop of its own named
-after the pin. These answer registers are the answer buses' end points. They are top-level cells, which join the
-scorer's region only when placement leaves them near it, and one left outside is still the end point. Outside
-the partition outlines the router may use Metal2 to TopMetal1 for signals. TopMetal2 carries power only.
+No register stage is added on the way (``STATIONS`` = 0). Every port, scorer and configuration bus is registered
+at both ends, so it has the whole top share of one core cycle. The crossing buses are held stable and the scan
+buses carry no register, as the notes below the table say.
+
+The top registers each partition answer (``cfg_ack``, ``cfg_err``, ``cfg_rdata``, ``rsp_valid``, ``rsp_code``,
+``rsp_free``) where it enters the top, in a flop of its own named after the pin. These answer registers are the
+answer buses' end points. They are top-level cells, which join the scorer's region only when placement leaves them
+near it, and one left outside is still the end point. Outside the partition outlines the router may use Metal2 to
+TopMetal1 for signals. TopMetal2 carries power only.
 
 Table
 -----
@@ -55,8 +58,8 @@ Notes on the figures:
 - The port buses to the east partitions are about 3.2 mm, because they run the length of the north or south band
   to pins in the middle of the partitions' edges. The flat timing run holds them to the 4.5 ns top share.
 - The crossing buses are about 3 mm, from the north end of the east column to the register block. Their address
-  and data are held stable through a transfer, so they are bounded as clock-domain crossings rather than timed
-  in one core cycle.
+  and data are held stable through a transfer, so they are bounded by the crossings' maximum delay (one period of
+  the capturing clock, clock latencies left out) rather than by a setup check.
 - The scan buses reach from the north pins over the east column to each partition. They carry no register and are
   timed only in ``shift``, at 50 ns.
 - The configuration request and command buses share most of their bits between the four partitions (address,
@@ -102,8 +105,10 @@ the width of ``transmit 2`` set to 10 and the stations of ``command 1`` set to 1
 Results
 -------
 
-We ran the check on the placed top and on the routed top after its ECO round (``6_4_eco.odb``, the database that
-the final stage fills). The lengths in the table are from the routed top.
+We ran the check on the routed top of run signoff-2 (``6_final.odb``). Every stated length lies within the
+check's tolerance of the length measured on that database. The first check in signoff-2 was marked failed by its
+make rule, whose count of unchecked items with ``grep -c`` exits 1 on a count of zero, so the figures below are
+from the check run again on the same database after the rule was corrected (run record of signoff-2).
 
 .. list-table::
    :header-rows: 1
@@ -113,57 +118,43 @@ the final stage fills). The lengths in the table are from the routed top.
      - passed
      - failed
      - not checked
-   * - ``5_place.odb``
+   * - ``6_final.odb``, signoff-2
      - ``flow/bus/buses.csv``
-     - 220
+     - 308
      - 0
-     - 88 (layers and wire shapes of 44 buses)
-   * - ``5_place.odb``
+     - 0
+   * - ``6_final.odb``, signoff-2
      - ``tests/cases/bus_wrong_width.csv``
-     - 218
+     - 306
      - 2
-     - 88
-   * - ``6_4_eco.odb``
-     - ``flow/bus/buses.csv``
-     - 303
-     - 5
-     - 0
-   * - ``6_4_eco.odb``
-     - ``tests/cases/bus_wrong_width.csv``
-     - 301
-     - 7
      - 0
 
-Widths, end points, stations, feedthrough pins, layers and lengths all pass on the routed top. No bus has a
-station, no bus meets a partition pin but its own, and the buses use Metal2 to TopMetal1.
-
-The five misses are wire shapes inside ``u_port2``'s outline:
+Every item passes on the routed top. No bus has a station, no bus meets a partition pin but its own, no wire of a
+bus lies inside a partition outline, and the buses use Metal2 to TopMetal1. The bad table fails on exactly its two
+changes:
 
 .. code-block:: text
 
-   MISS  crossing request: feedthrough shapes, 10 nets inside a partition, for example {u_regs/net3837 in u_port2} ...
-   MISS  crossing answer: feedthrough shapes, 5 nets inside a partition, for example {u_ahb/net3381 in u_port2} ...
-   MISS  scan 0: feedthrough shapes, 5 nets inside a partition, for example {net5998 in u_port2} ...
-   MISS  scan 2: feedthrough shapes, 1 nets inside a partition, for example {net6481 in u_port2}
-   MISS  scan 3: feedthrough shapes, 2 nets inside a partition, for example {net5599 in u_port2} {net6463 in u_port2}
+   MISS  transmit 2: width, 9 bits, table 10
+   MISS  command 1: stations, measured 0, table 1
 
-These buses run down the west edge of the east column, and the router put parts of them on Metal2 to Metal4 up
-to 8 um inside ``u_port2``'s east edge. The partition's abstract blocks every layer except in the margins of
-about 10 um along the three edges away from its pins, and the top floorplan blocks only Metal5 and TopMetal1 over
-the whole outline. Those margins are therefore open to the top's router on Metal1 to Metal4. The partition has
-no cell or wire there, so nothing is shorted, but the top's signals must stay outside the partition outlines.
-The misses stand until the top floorplan also blocks the lower layers in the partitions' margins.
+On the routed top of run top-route-7 the crossing and scan buses had wires on Metal2 to Metal4 up to 8.2 um
+inside ``u_port2``'s east edge, because the top left the partition's margins open on the lower layers. The top
+floorplan now blocks Metal1 to Metal4 over every outline but for a 2 um band at its edge (run record "Capture
+flops beside the tables, grid straps on rows and blocked partition margins").
 
 Flat timing
 -----------
 
 ``make flat-timing`` links the top's final netlist with the partition's final netlist in all four instances and
 times the whole design in OpenSTA, in ``func`` and ``shift`` at the slow and fast corners, with the top's SDC of
-each mode and its 5% derates. Each level's parasitics are read for each corner, the partition's with
-``read_spef -path u_portN``. Where a flow writes no SPEF for a corner, ``flow/flat/extract.tcl`` extracts one from
-that level's final database with the platform's rules. The partition's SDC of each mode is read on its own
-netlist and written back, which gives the budget of every partition port. For each port group the run reports
-the top's share of the worst path against that budget:
+each mode and its 5% derates. Setup is judged at the slow corner and hold at both. The run reads the Liberty
+views that sign-off reads, which are the flow platform's where it has them. Each level's parasitics are read for
+each corner, the top's first and the partition's with ``read_spef -path u_portN``. The partition's SPEF is the
+one its flow writes for the corner. The top's is extracted from its final database by ``flow/flat/extract.tcl``,
+with the platform's rules scaled by 1.12 at slow and 0.88 at fast, as in the partition's own extraction. The
+partition's SDC of each mode is read on its own netlist and written back, which gives the budget of every
+partition port. For each port group the run reports the top's share of the worst path against that budget:
 
 - for an input, the arrival at the first pin inside the partition, from the partition's mean clock arrival,
 - for an output, the time from the last pin inside the partition to the top's capturing register, counted back
@@ -173,39 +164,19 @@ A share over its budget, negative setup or hold slack, a driver without full par
 matches nothing or a missing file fails the run.
 
 Until the top is routed the run uses the placed top, without parasitics and with ideal clocks, and it always
-fails. The development run on the placed top and the routed partition gave:
+fails.
 
-.. list-table::
-   :header-rows: 1
+In run signoff-2 every driver of the flat design had its parasitics. Hold was met in both modes at both corners
+(+0.052 ns at slow and +0.031 ns at fast in ``func``), ``shift`` was met, and ``func`` at fast had no miss. In
+``func`` at slow the run failed on 22 misses:
 
-   * - mode, corner
-     - setup WNS (ns)
-     - hold WNS (ns)
-     - hold TNS (ns)
-     - budget misses
-   * - func, slow
-     - 0.320
-     - -0.624
-     - -265.9
-     - none
-   * - func, fast
-     - 3.690
-     - -0.259
-     - -112.4
-     - none
-   * - shift, slow
-     - 22.919
-     - -0.624
-     - -266.0
-     - ``rst_n`` and one ``scan_out`` bit of every partition
-   * - shift, fast
-     - 27.181
-     - -0.259
-     - -112.4
-     - ``rst_n`` and one ``scan_out`` bit of every partition
+- 21 scan ports of ``u_port0``, ``u_port1`` and ``u_port3`` over their 4.5 ns setup budget, by up to 1.059 ns.
+  The top does not register its scan pins, and the wire from the north pins does not fit the 60% share that the
+  partition leaves the top.
+- Setup -0.155 ns inside each partition at ``g_lane[1].u_list.g_entry[2].u_gate`` (GATE), a path that the
+  partition's own sign-off passes at +0.005 ns. That run read the kit's standard-cell Liberty views, as the flow
+  does. The run now reads the views that sign-off reads, and no recorded run has timed the flat design with them
+  yet.
 
-The hold misses come from the ideal clocks, which leave out the early clocks of the SRAMs. In ``shift`` the top's
-SDC gives the outside 20 ns on ``rst_n``, ``scan_in`` and ``scan_out``, and the partition's SDC gives the top
-20 ns on the same signals, which pass straight from the top's pins to the partitions. The top's wire between them
-is left without a budget, so these ports use 20.1 to 21.4 ns of their 20 ns. One of the two SDCs must give way.
-In ``func`` the largest share is 3.35 ns of 4.5 ns, on ``scan_out``.
+The budget, use and margin of every partition port in that run are tabulated in "Partition port budgets and the
+top's share in flat timing".

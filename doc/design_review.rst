@@ -1,11 +1,15 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements with concrete failing cases:
-ordinary operation first, then limits, errors and mode changes, then budgets across boundaries and corners. A
-second reading of the plan added the cases R11 to R16. Each row gives the case that failed, its severity, the
-fix that the plan and the specification now carry, and the test or run that shows the fix. Severity is high
-where the requirements or a sustained run fail, and medium where a sign-off item or a corner case fails.
+Cases R1 to R10 were found before design work by reading the first plan against the requirements with concrete
+failing cases, in ordinary operation, at limits, errors and mode changes, and in budgets across boundaries and
+corners. A second reading of the plan added R11 to R16. After the move to three lanes, reading the plan, the
+model and the RTL against each other added R17 to R19. R20 to R22 came from the top's placement and routing runs
+and changed the architecture, so they are kept here too.
+
+Each row gives the case that failed, its severity, the fix that the plan and the specification now carry, and
+the test or run that shows the fix. Severity is high where the requirements or a sustained run fail, and medium
+where a sign-off item or a corner case fails.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +41,8 @@ where the requirements or a sustained run fail, and medium where a sign-off item
        coefficient, or an age already at RETIRE_AGE) and the term saturated the replica or retired at once.
      - high
      - A NEW bit per entry. The first update does not read the bank, starts from 0 and writes the word.
-     - bench run ``newword``, gate-level runs from random memory contents
+     - bench run ``newword``, and every bench run on the top's synthesized and final netlists from three random
+       starts and from all ones, memories included (sign-off's gatesim check in signoff-2)
    * - R4
      - ``rsp_free`` was sent only with a response. Once the 64 slots were full, no command was sent again and
        every later retirement left its slot empty for good.
@@ -50,7 +55,8 @@ where the requirements or a sustained run fail, and medium where a sign-off item
      - high
      - The scorer clears all four tables after core reset before its first sweep. Scores are leaky, and the
        lowest index wins a tie.
-     - bench run ``scorer`` (known terms promoted), gate-level runs from random memory contents
+     - bench run ``scorer`` (known terms promoted), also on the top's netlists from random starts and from all
+       ones (sign-off's gatesim check in signoff-2)
    * - R6
      - The 8-bit age allowed at most 255 updates before retirement, fewer than the adaptation time of a new term
        (about 320 updates at 64 terms), so real terms retired before they converged.
@@ -61,13 +67,14 @@ where the requirements or a sustained run fail, and medium where a sign-off item
      - The partition area did not add up (19,000 cells at 20 um2 against 4,000 scan flops at 63.5 um2).
      - high
      - Area from the synthesized cell mix plus 10%, outline set again from the first synthesis.
-     - first synthesis record in runs, the floorplan check on the placed partition
+     - runs synth-l4 and synth-l3 (run record "First synthesis and the number of lanes"), and the partition's
+       floorplan check on the placed partition (``check-port``, passed in signoff-2)
    * - R8
      - SRAM input hold at the slow corner is 1.03 to 1.09 ns on data and mask pins, so hold repair at the fast
        corner alone leaves about 770 pins failing at slow.
      - medium
      - Clock the SRAMs early, repair hold at both corners, and count about 800 delay cells per partition.
-     - hold slack at slow and fast after the clock tree, then sign-off
+     - hold at both corners in the partition's sign-off of signoff-2 (+0.041 ns at fast)
    * - R9
      - With about 30 cycles of latency, the error of symbol m cannot reach the partition before the pass of
        symbol m + 1 or m + 2, so ERR_LAG values of 1 and 2 paired errors with the wrong codes.
@@ -80,7 +87,8 @@ where the requirements or a sustained run fail, and medium where a sign-off item
        keep-out where only TopMetal2 may cross.
      - medium
      - Those straps end north of the keep-out, with no via inside it.
-     - the top's floorplan check in CI, the layout picture
+     - the top's floorplan check, on the placed top in CI and on the routed top in signoff-2
+       (``check-top-final``), and the layout picture
    * - R11
      - An asynchronous reset cleared the held crossing buses while the other domain sampled them, so a read
        could complete with OKAY and zero or mixed data, or a write could reach a wrong register.
@@ -122,7 +130,6 @@ where the requirements or a sustained run fail, and medium where a sign-off item
      - medium
      - ``cfg_lag`` is four bits and carries ERR_LAG in plain binary.
      - bench run ``lag8``
-
    * - R17
      - With three lanes the pool has 665 terms over 222 words, so lane 2 of word 221 holds no term. The scorer
        could score and promote that slot, sending a command for a term that does not exist.
@@ -168,6 +175,4 @@ where the requirements or a sustained run fail, and medium where a sign-off item
 
 The register block was moved from the east column to the strip beside the scorer, so that the four ``cfg_``
 buses are short and only the held crossing bus runs to the slave. Widening ``cfg_lag`` added one pin to the
-partition, which the south-edge pin row takes without change. The move to three lanes after the first synthesis
-changed the architecture, and the cases R17 to R19 came from reading the plan, the model and the RTL against each
-other for it.
+partition, which the south-edge pin row takes without change.

@@ -3,8 +3,7 @@ POMBAL-NLEC interface specification
 
 The echo canceller has one core clock domain (``clk``, 133.33 MHz) that holds the four port partitions, the
 west-edge port registers, the register block and the candidate scorer, and one fabric clock domain (``fclk``,
-50 MHz) that holds the AHB-Lite slave. This document gives what is seen at the top's pins and at the partition's
-pins, fully enough to verify from. All numbers are two's complement unless a field is called unsigned.
+50 MHz) that holds the AHB-Lite slave. All numbers are two's complement unless a field is called unsigned.
 
 Symbols and terms
 -----------------
@@ -12,8 +11,7 @@ Symbols and terms
 A symbol lasts 16 core cycles. For symbol ``n`` the port receives one transmit code ``x(n)`` (8 bits) and returns
 one replica ``y(n)`` (14 bits). The window of symbol ``n`` is ``W_n[d] = x(n-d)`` for delays ``d`` from 0 to 13.
 The design has three MAC lanes (``LANES`` = 3 in ``nlec_pkg``), so the window is 14 symbols long and 48 terms are
-active at a time.
-Codes received before the first symbol after a core reset count as 0.
+active at a time. Codes received before the first symbol after a core reset count as 0.
 
 The term pool has 665 terms, numbered ``t`` from 0 to 664:
 
@@ -27,8 +25,8 @@ no term.
 
 The product of a term over a window ``W`` is a 16-bit value:
 
-- second order: ``p = W[i] * W[j]`` (exact, from -16,256 to 16,384);
-- third order: ``p = (W[i] * W[j] * W[k]) >>> 8``, the 24-bit product shifted right arithmetically, so that
+- Second order: ``p = W[i] * W[j]``, exact, from -16,256 to 16,384.
+- Third order: ``p = (W[i] * W[j] * W[k]) >>> 8``, the 24-bit product shifted right arithmetically, so that
   ``-1 >>> 8 = -1``.
 
 A delay field is 4 bits wide. A delay of 14 or 15, which no term of the pool has, selects a code of 0.
@@ -62,10 +60,10 @@ the fresh error::
     age'  = weak ? min(255, age + step) : 0
 
 The word is written back as ``{c'[23:0], age'[7:0]}`` and the entry's ``NEW`` bit is cleared. When ``weak`` holds,
-``RETIRE_AGE`` is not 0 and ``age' >= RETIRE_AGE``, the entry is retired: its ``VALID`` bit is cleared, the other fields stay
-as they were, and its slot is free from the next pass on. ``UPDATE_COUNT`` is an 8-bit count of the passes that ran an update since core
-reset, taken at the pass start and incremented after the pass. A pass without a fresh error changes no word, no
-age and no entry.
+``RETIRE_AGE`` is not 0 and ``age' >= RETIRE_AGE``, the entry is retired. Its ``VALID`` bit is cleared, the other
+fields stay as they were, and its slot is free from the next pass on. ``UPDATE_COUNT`` is an 8-bit count of the
+passes that ran an update since core reset, taken at the pass start and incremented after the pass. A pass
+without a fresh error changes no word, no age and no entry.
 
 The codes of symbols before the first transmit strobe count as 0 in the lagged window too.
 
@@ -133,15 +131,15 @@ Top ports
 
 Every strobe is high for one cycle. Each ``pP_`` input is sampled on the rising edge of ``clk`` and each ``pP_``
 output changes after it. A transmit strobe must be at least 16 cycles after the previous accepted one, or it is an
-overrun: it is dropped, the port's ``OVERRUN`` status bit is set, the window does not shift and no replica strobe
-follows. Error strobes may arrive in any cycle.
+overrun. An overrun is dropped, the port's ``OVERRUN`` status bit is set, the window does not shift and no replica
+strobe follows. Error strobes may arrive in any cycle.
 
 Latency
 ^^^^^^^
 
 The replica strobe of a symbol leaves the west pins exactly ``LATENCY`` core cycles after its transmit strobe
 entered them, on every port, enabled or disabled. ``LATENCY`` is 30 with no bus stations (the parameter
-``STATIONS`` of the top, 0 in this design); each station level adds 2 cycles (one inbound, one outbound) on every
+``STATIONS`` of the top, 0 in this design). Each station level adds 2 cycles (one inbound, one outbound) on every
 port alike. The requirement is 36 cycles or fewer.
 
 Error turnaround
@@ -200,7 +198,7 @@ are high at a rising edge. Responses:
    * - core domain in reset when the transfer starts
      - two-cycle ERROR, no crossing is started
    * - core reset asserted while the transfer waits
-     - two-cycle ERROR; a write may or may not have been performed
+     - two-cycle ERROR, and a write may or may not have been performed
    * - any other transfer
      - ``hreadyout`` low until the core answers, then OKAY with ``hrdata`` valid for a read
 
@@ -252,7 +250,8 @@ Global registers
    * - 0x04
      - ``ERR_LAG``
      - RW
-     - [3:0] L, 3 to 8; a write of any other value in [3:0] is answered with ERROR and leaves the register unchanged
+     - [3:0] L, 3 to 8. A write of any other value in [3:0] is answered with ERROR and leaves the register
+       unchanged.
      - 4
    * - 0x08
      - ``SCORE_CTRL``
@@ -271,17 +270,18 @@ Global registers
      - 0
 
 Bits that a field does not name read 0 and ignore writes. A write to ``ID`` or ``SCORE_STATUS`` is ignored. The
-words 0x14 to 0x1C are reserved: they read 0 and ignore writes, with OKAY.
-``ERR_LAG`` drives every partition's ``cfg_lag`` and the scorer, which takes it one cycle later. ``CLEARED`` is set when the clear after core
-reset has finished. ``STOPPED`` is high while ``RUN`` is 0 and no sweep or command is in progress. ``PORT`` is the
-port served last. ``PROMOTIONS`` counts accepted promotions and wraps.
+words 0x14 to 0x1C are reserved. They read 0 and ignore writes, with OKAY.
+
+``ERR_LAG`` drives every partition's ``cfg_lag`` and the scorer, which takes it one cycle later. ``CLEARED`` is set
+when the clear after core reset has finished. ``STOPPED`` is high while ``RUN`` is 0 and no sweep or command is in
+progress. ``PORT`` is the port served last. ``PROMOTIONS`` counts accepted promotions and wraps.
 
 Score tables
 ^^^^^^^^^^^^
 
 Each port has a 256 x 64 score table. Word ``w`` holds the scores of terms ``3w`` to ``3w+2``: bits 15:0 for lane
-0, bits 31:16 for lane 1 and bits 47:32 for lane 2, each a 16-bit saturating score. Bits 63:48 belong to no term:
-the clear and the scorer write them 0, and a host write of half 1 sets them. Half 0 of a word is bits 31:0, half 1
+0, bits 31:16 for lane 1 and bits 47:32 for lane 2, each a 16-bit saturating score. Bits 63:48 belong to no term.
+The clear and the scorer write them 0, and a host write of half 1 sets them. Half 0 of a word is bits 31:0, half 1
 bits 63:32. A score-table access is accepted only while ``CLEARED`` and ``STOPPED`` are both 1, and is answered
 with ERROR otherwise. Words 222 to 255 are not used by the scorer and read what was last written.
 
@@ -292,10 +292,11 @@ After core reset the scorer writes 0 to every word of all four tables (256 cycle
 ``CLEARED``, and only then starts sweeping. While ``RUN`` is 1 it serves the ports in ``PORT_MASK`` in turn (0, 1,
 2, 3, 0, ...). For the port ``p`` that it serves:
 
-1. It fills its own lagged window from port ``p``'s west-edge transmit registers: it waits for ``L + 14``
+1. It fills its own lagged window from port ``p``'s west-edge transmit registers, which takes ``L + 14``
    accepted transmit strobes of that port. At each strobe it also takes port ``p``'s last error, so that the pair
    (error, window) matches the one that the partition uses.
-2. It sweeps words 0 to 221, one word every two cycles (444 cycles, about 28 symbols). For each term ``t`` of the word::
+2. It sweeps words 0 to 221, one word every two cycles (444 cycles, about 28 symbols). For each term ``t`` of the
+   word::
 
        inc = saturate_16((e * p_t(W_{n-L})) >>> SCORE_SHIFT)
        s'  = saturate_16(s - (s >>> LEAK) + inc)
@@ -327,11 +328,11 @@ Every input is registered at the partition boundary and every output comes from 
    * - ``clk``, ``rst_n``
      - in
      - 1, 1
-     - core clock; core reset, released by the top in the same cycle to all four partitions
+     - core clock, and core reset, released by the top in the same cycle to all four partitions
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
      - 1, 1, 4, 4
-     - scan; ``scan_mode`` passes ``rst_n`` straight to the flops in test
+     - scan (``scan_mode`` passes ``rst_n`` straight to the flops in test)
    * - ``tx_code``, ``tx_valid``
      - in
      - 8, 1
@@ -368,7 +369,7 @@ Every input is registered at the partition boundary and every output comes from 
    * - ``rsp_free``
      - out
      - 3
-     - bit ``l`` high while lane ``l`` has a free slot and the port is enabled; a registered level
+     - bit ``l`` high while lane ``l`` has a free slot and the port is enabled (a registered level)
 
 ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` are held from the request until the answer, and one request is
 outstanding at a time. ``cfg_rdata`` and ``cfg_err`` are valid in the ``cfg_ack`` cycle. Every request is
@@ -464,8 +465,9 @@ same latency. It does not read or write the banks.
 Commands
 ^^^^^^^^
 
-A command is applied between passes: at once when no pass is issuing slots, else in the cycle in which the pass
-issues its last slot, so that the next pass includes the new entry. The outcome is taken in this order:
+A command is applied between passes. It is applied at once when no pass is issuing slots, and otherwise in the
+cycle in which the pass issues its last slot, so that the next pass includes the new entry. The outcome is taken
+in this order:
 
 1. ``ENABLE`` is 0: response 3 (disabled).
 2. The lane already holds a valid entry with the same address: response 1 (duplicate). A command for lane 3,
@@ -485,16 +487,16 @@ Where requests meet
    * - requests
      - outcome
    * - a register write during a pass
-     - answered at once; the pass in flight keeps the values it took at its start
+     - answered at once, and the pass in flight keeps the values it took at its start
    * - ENABLE cleared during a pass
-     - the pass completes with its updates and its replica; the next pass is disabled
+     - the pass completes with its updates and its replica, and the next pass is disabled
    * - a command during slot issue
      - applied in the last slot's cycle, so the next pass includes it
    * - a command against a retirement in the same pass
      - the retiring entry is still valid when a command is applied during its pass, so it counts as a duplicate
-       or occupied slot; once retired, its slot may be taken by the next command
+       or occupied slot. Once retired, its slot may be taken by the next command.
    * - a command and an AHB list write
-     - cannot meet: list writes are accepted only while disabled, and commands are then refused
+     - cannot meet, because list writes are accepted only while disabled, and commands are then refused
    * - a term retired in one pass and promoted into the next
      - the new entry does not read the bank, so its pending write-back is harmless
    * - a transmit strobe less than 16 cycles after the last accepted one
@@ -504,13 +506,14 @@ Where requests meet
    * - two error strobes between two transmit strobes
      - the last one is used
    * - a score-table access during a sweep or the clear
-     - refused with ERROR; accepted only while CLEARED and STOPPED
+     - refused with ERROR (accepted only while CLEARED and STOPPED)
    * - a sweep against the clear after reset
      - the first sweep starts after the clear has finished
    * - an AHB access against the core reset
      - ERROR, see the slave's response table
    * - an AHB access against the fabric reset
-     - the master is reset with the slave; a crossing in progress completes on the core side and is not answered
+     - the master is reset with the slave, and a crossing in progress completes on the core side and is not
+       answered
 
 Resets
 ------
@@ -526,16 +529,16 @@ Both resets assert asynchronously.
      - effect
    * - ``rst_n`` alone
      - 80 ns (4 ``fclk`` cycles)
-     - asynchronous; the top releases it to the partitions, scorer and register block through its own two-flop
-       synchronizer, in the same ``clk`` cycle everywhere
+     - asynchronous, and the top releases it to the partitions, scorer and register block through its own
+       two-flop synchronizer, in the same ``clk`` cycle everywhere
      - the core domain returns to its reset values (lists empty, windows zero, registers as listed, score tables
-       cleared again after release); the slave answers every core access with ERROR until 2 ``fclk`` edges after
-       release, and a waiting transfer ends with ERROR
+       cleared again after release). The slave answers every core access with ERROR until 2 ``fclk`` edges after
+       release, and a waiting transfer ends with ERROR.
    * - ``frst_n`` alone
      - 40 ns (2 ``fclk`` cycles)
      - synchronous to the rising edge of ``fclk``, as AHB requires of HRESETn
-     - the AHB slave returns to idle with ``hreadyout`` high; the core domain keeps running, and an access it has
-       started completes without being answered
+     - the AHB slave returns to idle with ``hreadyout`` high. The core domain keeps running, and an access it has
+       started completes without being answered.
 
 An access in the first ``fclk`` cycle after ``frst_n`` rises is served normally. An access in the first cycles
 after ``rst_n`` rises is answered with ERROR until the slave sees the core out of reset, and normally after that.

@@ -8,28 +8,27 @@ so one symbol lasts 16 cycles of the 133.33 MHz core clock. For every symbol the
 scorer looks for strong terms among the 617 inactive ones and promotes them.
 
 The design is built in IHP SG13G2 as four copies of one hardened port partition, ``nlec_port`` (instances
-``u_port0`` to ``u_port3``), and a shared top, ``nlec_top``. The interface specification gives every port,
-register and outcome. This note gives the structure, the pipeline, the floorplan and clocking, and the sizes and
-margins that follow from them.
+``u_port0`` to ``u_port3``), and a shared top, ``nlec_top``. Every port, register and outcome is specified in the
+interface specification.
 
 Partition
 ---------
 
 Each partition holds three MAC lanes, one per coefficient bank. A bank is a two-port 256 x 32 SRAM
 (RM_IHPSG13_2P_256x32_c2_bm_bist) that holds a third of the 665-term pool. A term's home is bank ``t mod 3`` at
-word ``t div 3``, so 222 words of each bank are used. A word holds the 24-bit coefficient in bits 31:8 and the
-8-bit age in bits 7:0, and bits 31:16 enter the multiply.
+word ``t div 3``, so banks 0 and 1 use words 0 to 221 and bank 2 words 0 to 220. A word holds the 24-bit
+coefficient in bits 31:8 and the 8-bit age in bits 7:0, and bits 31:16 enter the multiply.
 
 The units, each in its own file:
 
 - Sequencer. Starts a pass on each accepted transmit strobe, issues the 16 slots of every lane (one slot per
   cycle), takes the settings at the pass start and carries them with the pass, counts overruns, and applies
   promote commands between passes.
-- Window. A 22-code history: the current window is codes 0 to 13, and the lagged window, for the update, is codes
-  ``L`` to ``L + 13`` with ``L = ERR_LAG`` from 3 to 8.
+- Window. A history of 22 codes. The current window is codes 0 to 13, and the lagged window, for the update, is
+  codes ``L`` to ``L + 13`` with ``L = ERR_LAG`` from 3 to 8.
 - Active list, one per lane. Sixteen entries of VALID, NEW, ORDER, three 4-bit delays and an 8-bit word address.
   A lane never holds one address twice.
-- Product-term generator, two per lane: one over the current window for the replica and one over the lagged
+- Product-term generator, two per lane, one over the current window for the replica and one over the lagged
   window for the update.
 - MAC lane with its LMS engine. Multiplies the coefficient's upper 16 bits by the current product and accumulates
   the 16 slots, and adds ``(e * p_lag) >>> MU`` to the coefficient with saturation, steps the age and retires weak
@@ -55,16 +54,20 @@ For the slot whose entry is read in cycle ``t``:
      - SRAM read (5.3 ns access at the slow corner), window codes selected
    * - t+2
      - coefficient captured in flops beside the SRAM pins, first product multiply
-   * - t+3 to t+5
-     - second product multiply, coefficient multiply, error multiply
+   * - t+3
+     - coefficient selected (0 for a NEW entry), second product multiply
+   * - t+4
+     - coefficient multiply and error multiply
+   * - t+5
+     - update shifted by MU, added and saturated, age stepped, lane products added in pairs
    * - t+6
-     - accumulate, update added and saturated, age and retire decision
+     - weak test and retire decision, slot accumulated
    * - t+7
      - write data and address registered on port B
    * - t+8
      - SRAM write
 
-The same word is read again at ``t + 16``, so eight cycles of margin remain. Port A reads slot ``s + 8`` in the
+The same word is read again at ``t + 16``, so eight cycles of margin remain. Port A reads slot ``s + 7`` in the
 cycle in which port B writes slot ``s``. These are different words because a lane holds each address once, and
 the macro has no collision logic. A NEW entry does not read the bank, so a term that retires in one pass and
 returns in the next cannot see its own pending write-back.
@@ -81,14 +84,14 @@ The replica strobe leaves the west pins 30 cycles after the transmit strobe ente
      - cycles
    * - top input register, partition input register
      - 2
-   * - pass start and 16 slot issues
+   * - 16 slot issues
      - 16
-   * - slot pipeline to the accumulator
-     - 7
-   * - adder tree, output stage
+   * - slot pipeline of the last slot to the accumulator
+     - 6
+   * - output shift and saturation, replica register
      - 2
    * - alignment to a fixed count
-     - 1
+     - 2
    * - partition output register, top output register
      - 2
    * - total
@@ -109,7 +112,7 @@ Top
 - AHB-Lite slave on ``fclk``, in the east column under the AHB pins. It decodes the map, answers size, alignment
   and unmapped errors itself, and passes every other transfer to the core by a four-phase handshake with held
   buses.
-- Register block on ``clk``, in the strip beside the scorer: the core half of the handshake, the global
+- Register block on ``clk``, in the strip beside the scorer. It holds the core half of the handshake, the global
   registers, the host's access to the score tables, and one window per partition that forwards to its ``cfg_``
   bus.
 - Candidate scorer on ``clk``, with one single-port 256 x 64 score table per port
@@ -144,19 +147,21 @@ Clocks, resets and test
 
 The two clocks are asynchronous. The only paths between them are the four-phase handshake (request and
 acknowledge through two-flop synchronizers, held address, data and read data) and the core reset's synchronizer
-in the fabric domain. Each crossing is bounded by a maximum delay shorter than one destination period, with the
-clock latencies left out.
+in the fabric domain. Each crossing is bounded by a maximum delay of one period of the capturing clock (7.5 ns into
+the core and 20 ns into the fabric in ``func``, 50 ns in ``shift``), with the clock latencies left out, and hold
+is not checked between the two clocks.
 
 ``rst_n`` is released through a two-flop synchronizer on ``clk`` in the top, and the one synchronized reset goes
 to every partition, the scorer, the register block and the port registers, so all four partitions leave reset in
-the same cycle. ``frst_n`` is released synchronously to ``fclk`` by the system, as AHB requires of HRESETn, and
-resets the slave directly, so an access in the first cycle after its release is served.
+the same cycle. Each partition retimes it in one flop of its own, which ``scan_mode`` bypasses in test.
+``frst_n`` is released synchronously to ``fclk`` by the system, as AHB requires of HRESETn, and resets the slave
+directly, so an access in the first cycle after its release is served.
 
-Every flop is on a scan chain, with chains per clock domain: four of about 810 flops in each partition, and
-two core chains and one fabric chain of the top's own flops. ``scan_en`` selects shift, and ``scan_mode``
-passes the reset pins to the flops during test. The clock gates (sg13g2_slgcp_1 behind ``nlec_clock_gate``) take
-``scan_en`` on their test enable. The ``shift`` mode holds ``scan_en`` and ``scan_mode`` at 1 and runs both clocks
-at 50 ns, and ``func`` holds them at 0.
+Every flop is on a scan chain, and each chain stays in one clock domain. Each partition has four chains of about
+810 flops, and the top adds two core chains and one fabric chain of its own flops. ``scan_en`` selects shift,
+and ``scan_mode`` passes the reset pins to the flops during test. The clock gates (sg13g2_slgcp_1 behind
+``nlec_clock_gate``) take ``scan_en`` on their test enable. The ``shift`` mode holds ``scan_en`` and ``scan_mode``
+at 1 and runs both clocks at 50 ns, and ``func`` holds them at 0.
 
 Timing budgets
 --------------
@@ -164,10 +169,15 @@ Timing budgets
 - SRAM read. The access is 5.3 ns at the slow corner, 5.57 ns with the 5% late derate. Of the 7.5 ns period,
   0.22 ns goes to uncertainty, which leaves about 1.7 ns for the capture flop's setup and the wire. No logic
   follows an SRAM output, and the SRAM clocks are planned about 0.5 ns ahead of the logic.
-- Partition ports. Every partition port is registered on both sides, so the partition budget gives the top 60% of
-  the period (4.5 ns) and the partition 40% (3.0 ns) on every ``tx_``, ``err_``, ``rep_``, ``cfg_``, ``cmd_`` and
-  ``rsp_`` port. The longest top run, from the west pins to the far partitions, is about 2.6 mm, about 1.2 ns
-  with repeaters, so it fits the top's share with room for the register's clock-to-output and the setup.
+- Partition ports. Every ``tx_``, ``err_``, ``rep_``, ``cfg_``, ``cmd_`` and ``rsp_`` port is registered on both
+  sides, so the partition budget gives the top 60% of the period (4.5 ns) and the partition 40% (3.0 ns) on each.
+  The longest top run, from the west pins to the east partitions, was planned at about 2.6 mm (about 1.2 ns with
+  repeaters) and is about 3.2 mm in the routed top (bus table). Flat timing of run signoff-2 met the 4.5 ns share
+  on every transmit, error and replica port.
+- Reset and scan ports of the partition. The partition gives the top the same 60% on ``rst_n`` and the scan ports
+  in ``func``, but the top does not register its scan pins. The wire from the north scan pins does not fit that
+  share, and flat timing of run signoff-2 misses it on 21 scan ports of ``u_port0``, ``u_port1`` and ``u_port3``,
+  by up to 1.059 ns.
 - Scan shift. The top's limits give its pins 20 ns outside the top at the 50 ns shift clock. The partition gives
   its outside 30 ns each way in ``shift``, the same 60% as in ``func``, so that the top's wire from a scan or
   reset pin to a partition fits after the top's 20 ns. A partition budget of 20 ns left that wire nothing.
@@ -181,18 +191,21 @@ Floorplan
 Partition:
 
 - The core is the synthesized area at 54% utilization (standard cells and macros over the core), inside a 10 um
-  margin, wide enough for two banks side by side along the north edge.
+  margin, wide enough for two banks side by side along the north edge. The cell area counts every flop as its
+  scan twin and adds 10% for the clock tree, repair and hold delay cells. At RTL freeze the outline is
+  1,632.48 x 956.34 um.
 - Banks B0 and B1 lie along the north edge (R0, pins facing south) and B2 along the south edge at its west corner
   (MX, pins facing north). The lanes sit beside their banks' pins, and the window, the product-term generators,
   the sequencer and the adder tree at the centre.
 - Every partition pin lies on the south edge east of B2, in the middle of the edge, on Metal2 and Metal4.
-- Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5 straps across the banks' Metal4 supply
-  pins, and TopMetal1 straps as the partition's supply pins.
+- Signals route on Metal2 to Metal5, and Metal1 carries the rails and the cells' pin access. The grid has Metal1
+  rails, Metal5 straps across the banks' Metal4 supply pins, and TopMetal1 straps as the partition's supply pins.
 
 Top:
 
-- The die is a rectangle of about 3:2, long side east-west. From west to east: a 40 um margin, two partitions
-  with a 40 um channel between them, and an east column of about 320 um.
+- The die is a rectangle of about 3:2, long side east-west. From west to east it holds a 40 um margin, two
+  partitions with a 40 um channel between them, and an east column of 320 um. At RTL freeze the die is
+  3,664.80 x 2,452.68 um.
 - ``u_port0`` (north-west) and ``u_port2`` (north-east) are placed R0, ``u_port1`` (south-west) and ``u_port3``
   (south-east) MX, so every partition's pin edge faces a central east-west strip of about 500 um.
 - The strip holds the west-edge port registers at its west end and the four score tables in a block of two rows
@@ -212,18 +225,19 @@ Top:
   bands loaded the north band with their buses beside those of ``u_port2`` and the AHB crossing, and it
   overflowed at the block's corner.
 - The east column holds the AHB slave at its north end under the AHB pins. A 300 um square keep-out at the
-  south-east die corner holds the line driver's trim fuses: no cell, SRAM or signal wire enters it, and only
+  south-east die corner holds the line driver's trim fuses. No cell, SRAM or signal wire enters it, and only
   TopMetal2 power crosses it, with no via inside it.
 - The partitions' abstract blocks every layer only over their core, so the top blocks Metal1 to Metal4 over each
-  outline too, but for a 2 um band along its edge, where the partition pins reach 1 um in.
-- The top routes signals on Metal1 to TopMetal1 outside the partition outlines. TopMetal2 carries power only, and
+  outline too, but for a 2 um band along its edge, where the partition pins reach 1 um in. Metal5 and TopMetal1
+  are blocked over the whole outline.
+- The top routes signals on Metal2 to TopMetal1 outside the partition outlines. TopMetal2 carries power only, and
   its lines wider than 5 um keep 5 um apart where they run side by side for over 50 um (TM2.bR).
 
 Power
 -----
 
-The static IR drop limit of 3% per rail is shared between the levels, because their drops add: 2.0% inside the
-partition and 1.0% in the top.
+The static IR drop limit of 3% per rail is shared between the levels, because their drops add. The partition
+takes 2.0% and the top 1.0%.
 
 Sizing
 ------
@@ -231,5 +245,5 @@ Sizing
 ``LANES`` in ``nlec_pkg`` is 3. The first synthesis of the whole partition at full size gave 39,601 cells
 without buffers at four lanes and 29,727 at three, and the 24 multipliers of four lanes take about 14,000 cells
 alone. The plan keeps the value that comes nearest the planned 19,000 cells, so the design has three lanes, a
-14-symbol window, 48 active terms, three banks per partition and 16 SRAMs in all. The record of that synthesis is
-in runs/.
+14-symbol window, 48 active terms, three banks per partition and 16 SRAMs in all. These are runs synth-l4 and
+synth-l3, recorded under "First synthesis and the number of lanes".

@@ -6,8 +6,8 @@ describes them, and judges every output against that specification. It holds one
 (``dut``), overrides no parameter and does not look inside it. The package ``nlec_tb_pkg`` holds the bench's own
 reference for the partition: the term pool, the products, the replica, the delayed LMS update with ages and
 retirement, and the settings that a pass takes at its start. The directed cases of the reference model (the
-vector files in ``tests/cases``) are run as they are, and the bench runs its own model beside them. In every case
-so far the two agree on every replica, list entry and bank word.
+vector files in ``tests/cases``) are run as they are, and the bench runs its own model beside them. In every vector
+case the two agree on every replica, list entry and bank word.
 
 Each run is one Verilator build (``--binary --timing``) started from the project's root with one plusargs entry.
 A run passes when its last line is ``BENCH PASS``. Every mismatch prints a ``BENCH ERROR`` line with the time and
@@ -134,14 +134,14 @@ Runs
        free slot of its lane, and PROMOTIONS counts them.
    * - ``+test=scorer``
      - Closed loop on port 0 with binary codes and an echo of the pairs (4, 11), (6, 13) and (5, 10) with gains
-       80, -60 and 50, one in each lane, over full-scale stale words. The residual must fall to a sixteenth, and the three terms must be
-       in the list read back after disabling, with coefficients within 4 of their gains. All slots are then
-       filled: FREE is 0, ACTIVE 48 and nothing is promoted. Raising RETIRE_LEVEL retires the fillers, FREE shows
-       every lane, and the scorer fills the freed slots again. Then the score arithmetic: with one code and one
-       error every score must settle at twice its increment (LEAK 1), bits 63:48 of every swept word are 0, the
-       empty slot of word 221 and words 222 to 255 keep what the host wrote, and PORT shows the port served. Last,
-       with random codes and errors and LEAK 0, one alignment of the sweep to the strobes must explain all 665
-       scores of the table from the recorded errors and lagged windows.
+       80, -60 and 50, one in each lane, over full-scale stale words. The residual must fall to a sixteenth, and
+       the three terms must be in the list read back after disabling, with coefficients within 4 of their gains.
+       All slots are then filled, so FREE is 0, ACTIVE 48 and nothing is promoted. Raising RETIRE_LEVEL retires
+       the fillers, FREE shows every lane, and the scorer fills the freed slots again. The score arithmetic comes
+       next. With one code and one error every score must settle at twice its increment (LEAK 1), bits 63:48 of
+       every swept word are 0, the empty slot of word 221 and words 222 to 255 keep what the host wrote, and PORT
+       shows the port served. Last, with random codes and errors and LEAK 0, one alignment of the sweep to the
+       strobes must explain all 665 scores of the table from the recorded errors and lagged windows.
 
 Design review findings and required cases
 -----------------------------------------
@@ -185,8 +185,8 @@ Design review findings and required cases
 Results
 -------
 
-Results of the twelve runs on the current RTL, from the sign-off bench check. Together they simulate about
-380,000 core cycles in 8.1 s.
+The twelve runs below are those of the top's sign-off in run signoff-2, which ran the bench of commit ce419e9.
+Together they simulate about 380,000 core cycles.
 
 .. list-table::
    :header-rows: 1
@@ -243,10 +243,14 @@ Results of the twelve runs on the current RTL, from the sign-off bench check. To
      - 30
    * - ``bench_latency_spread_cycles``
      - 0
-   * - line coverage
+   * - line coverage, top
      - 99.4 % (967 of 973)
-   * - branch coverage
+   * - branch coverage, top
      - 98.4 % (381 of 387)
+   * - line coverage, partition
+     - 99.1 % (428 of 432)
+   * - branch coverage, partition
+     - 97.6 % (163 of 167)
    * - mutants caught, all modules, top
      - 29 of 30
    * - mutants caught, control logic, top
@@ -256,21 +260,25 @@ Results of the twelve runs on the current RTL, from the sign-off bench check. To
    * - mutants caught, control logic, partition
      - 20 of 20
 
-The bench's own model agrees with every replica, list entry and bank word of the vector files. Six runs failed
-until the specification stated that STATUS.FREE does not depend on ENABLE. The bench had taken FREE to follow
-``rsp_free``, which is 0 on a disabled port, while the RTL showed the lanes with room.
+Coverage, the figures of the workload run and the top's mutant figures come from each level's sign-off in run
+signoff-2. The partition's sign-off in that run used the bench from before ce419e9 and caught 27 of 30 mutants
+(20 of 20 in control logic). Its figure of 30 of 30 comes from a bench and mutant run with the bench of ce419e9
+outside sign-off, which is not yet listed among the runs.
+
+The bench's own model agrees with every replica, list entry and bank word of the vector files. The bench once took
+STATUS.FREE to follow ``rsp_free``, which is 0 on a disabled port, while the RTL showed the lanes with room. The
+specification now states that FREE does not depend on ENABLE.
 
 Four checks of the ``corner`` run were added for mutants that had survived. A command to port 0 without strobes
 catches a partition that waits for a pass before it applies a command, because the scorer then never stops.
 OUT_SHIFT 0 catches a lost lowest bit of the sum, and MU 0 catches a negative coefficient saturated to the wrong
 value, which saturated replicas had hidden. Port 1 with room in lane 0 alone catches a command written to another
-lane's free slot or to the lane's first slot. The three mutants that still survive are listed under "Not tested".
+lane's free slot or to the lane's first slot. The three mutants that survive in the top's sign-off of signoff-2
+are listed under "Not tested".
 
 Decisions where the specification leaves room
 ---------------------------------------------
 
-- STATUS.FREE shows the lanes with a free slot at the moment of the read, enabled or not, as its field text
-  says. After a reset it is therefore 0x7, although the reset column of STATUS gives 0.
 - A pass with a fresh error on an enabled port with ADAPT set counts in UPDATE_COUNT even when the list is empty.
 - SCORE_STATUS is checked only after CLEARED is set. The reset value of 0 and the definition of STOPPED disagree
   during the clear.
@@ -307,4 +315,6 @@ Not tested
     the idle state instead changes nothing, because every BANK read passes through both states and the counter
     is used only during the read.
 
-- Scan shift, which the project's scan simulation covers, and timing, which sign-off covers.
+- Scan shift and timing. The project's scan check simulates shift through every chain of both levels
+  (``check-scan-port`` and ``check-scan-top``, both passed in signoff-2). Timing is left to sign-off and to the
+  flat timing run, which still misses in ``func`` at slow.
