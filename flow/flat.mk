@@ -8,7 +8,8 @@ THREADS ?= 4
 TOP ?= build/nlec_top
 PORT ?= build/nlec_port
 
-.PHONY: check-bus-table test-check-bus-table flat-timing flat-runs test-flat-timing
+.PHONY: check-bus-table test-check-bus-table flat-timing flat-runs test-flat-timing port-budget-table \
+        test-budget-table
 
 # The top and the partition are built by their own flows. These targets read their databases as plain files in a
 # make of their own, so that a bus check or a flat run never starts a rebuild of either level.
@@ -116,3 +117,26 @@ test-flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_PORT_NETLIST) $(FLAT)/nlec_port.fun
 	@grep -q "^MISS: [0-9]* top drivers without full parasitics" $(FLAT_TEST)/top_spef_left_out.txt
 	@grep -H "drivers without full parasitics" $(FLAT_TEST)/port_net_left_out.txt $(FLAT_TEST)/top_spef_left_out.txt
 	@echo "flat timing fails on parasitics left out, as it must"
+
+# PORT BUDGET TABLE
+# The integration notes' table is generated from the flat reports of one run, which RUN names as the run table
+# does. A copy of the reports with the slow func report cut short must be refused.
+BUDGET_REPORTS = $(FLAT_RUNS:%=$(FLAT)/%.txt)
+BUDGET_TEST := $(FLAT)/budget_test
+
+port-budget-table:
+	@for report in $(BUDGET_REPORTS); do test -f $$report || { echo "no flat report $$report"; exit 1; }; done
+	@test -n "$(RUN)" || { echo "name the run of the reports: make port-budget-table RUN=NAME"; exit 1; }
+	python3 flow/flat/budget_table.py --run $(RUN) --reports $(FLAT) --output doc/port_budgets.rst
+
+test-budget-table:
+	@for report in $(BUDGET_REPORTS); do test -f $$report || { echo "no flat report $$report"; exit 1; }; done
+	@rm -rf $(BUDGET_TEST)
+	@mkdir -p $(BUDGET_TEST)
+	cp $(BUDGET_REPORTS) $(BUDGET_TEST)/
+	head -n 500 $(FLAT)/func_slow.txt > $(BUDGET_TEST)/func_slow.txt
+	@if python3 flow/flat/budget_table.py --run test --reports $(BUDGET_TEST) --output $(BUDGET_TEST)/table.rst \
+	    > $(BUDGET_TEST)/table.log 2>&1; then echo "the budget table was written from a cut report"; exit 1; fi
+	@test ! -f $(BUDGET_TEST)/table.rst || { echo "the budget table left a file from a cut report"; exit 1; }
+	@cat $(BUDGET_TEST)/table.log
+	@echo "the budget table refuses a cut report, as it must"
