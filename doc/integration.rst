@@ -9,8 +9,8 @@ fabric (AHB-Lite) and the tester (scan). These notes give what the chip must pro
 ports and their behavior are in the interface specification, and the long buses inside the top are listed in
 the Bus table (section Table), which we do not repeat here.
 
-Figures that come from a build name the run that made them. At present that is run signoff-2, described in the
-run record "make signoff from a clean checkout (signoff-2)". The port budget table and the clock arrivals below
+Figures that come from a build name the run that made them. At present that is run release-1, described in the
+run record "Release 1.0 (release-1)". The port budget table and the clock arrivals below
 are generated from the flat timing reports, so they follow each new run.
 
 Outline and pins
@@ -161,7 +161,7 @@ IR drop
 ^^^^^^^
 
 The 3% static IR-drop limit per rail is shared between the levels, because their drops add: 2.0% inside the
-partition and 1.0% in the top. Sign-off measured, in run signoff-2:
+partition and 1.0% in the top. Sign-off measured, in run release-1:
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +198,7 @@ chip's line-driver trim fuses. The top puts no cell, SRAM, signal wire or via in
 every signal layer from Metal1 to TopMetal1 is blocked, and the column's TopMetal1 and Metal5 straps end north of
 it. Only the top's TopMetal2 straps cross it, three ``VSS`` and three ``VDD`` straps at the positions above
 (k = 0 to 2), with no via inside the square. The floorplan check found nothing else in it on the routed top of
-run signoff-2.
+run release-1.
 
 The chip may therefore use Metal1 to TopMetal1 inside the square for the fuses and their wiring, which reaches
 them from the south or east die edge. Its TopMetal2 there must keep clear of the top's straps as above.
@@ -241,10 +241,10 @@ pin budgets above.
   and fast. The score tables and the partitions' banks are clocked about 0.5 ns ahead of the logic on purpose,
   so the spread of arrivals in the top's clock report is not skew for the chip to repair.
 - ``fclk``: the slave's registers see the clock 1.00 to 1.42 ns after the pin at slow and 0.42 to 0.59 ns at
-  fast (the top's final clock report, run signoff-2).
+  fast (the top's final clock report, run release-1).
 
 Inside the top, each partition's registers sit a fixed insertion after its own ``clk`` pin. The partition's
-abstract gives this insertion as 1.616 ns at slow, 1.048 ns at typical and 0.736 ns at fast (run signoff-2).
+abstract gives this insertion as 1.616 ns at slow, 1.048 ns at typical and 0.736 ns at fast (run release-1).
 The top's tree brings each partition's clock pin that much ahead of the top's registers, so the partitions'
 registers are clocked with the top's, as the offsets in the generated table show.
 
@@ -272,7 +272,7 @@ Scan
 
 Every flop is on a chain, and each chain stays in one clock domain, so no chain needs a lockup latch. The chains
 run from ``scan_in[n]`` to ``scan_out[n]`` on the north edge. ``shift`` holds ``scan_en`` and ``scan_mode`` at
-1 and runs both clocks at 50 ns (20 MHz). Lengths in run signoff-2:
+1 and runs both clocks at 50 ns (20 MHz). Lengths in run release-1:
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +295,7 @@ run from ``scan_in[n]`` to ``scan_out[n]`` on the north edge. ``shift`` holds ``
      - 142
 
 That is 14,910 scan flops. The longest chain takes 892 shift cycles, 44.6 us at 20 MHz. The scan shift
-simulation passed through all 19 chains of the routed top in run signoff-2. The partition chains pass through
+simulation passed through all 19 chains of the routed top in run release-1. The partition chains pass through
 the top without a register, so ``scan_in[15:0]`` and ``scan_out[15:0]`` reach the partitions' scan pins from the
 north pins through buffers only.
 
@@ -332,8 +332,10 @@ Notes on the table:
 - The partition scan pins miss their ``func`` setup budget in some partitions. The top does not register the
   scan pins, and the wire from the north pins takes more than the 60% share. These pins carry data only in
   ``shift``, where they meet their 30 ns budget, and the design is not signed off as a whole until the ``func``
-  miss is resolved. The run record "make signoff from a clean checkout (signoff-2)", section Flat timing, also
-  lists a setup miss inside each partition in the flat run, which the partition's own sign-off passes.
+  miss is resolved.
+- Flat timing reads the Liberty views that sign-off reads. With the kit's own standard-cell views, which the flow
+  reads and which are about 2% slower, one clock-gate enable inside each partition reads 0.15 ns short (run
+  record "Release 1.0 (release-1)", section Flat timing).
 
 Estimates
 ---------

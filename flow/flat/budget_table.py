@@ -19,6 +19,7 @@ TITLE = re.compile(r"flat timing, mode (\S+), corner (\S+)$")
 HEAD = [
     re.compile(r"(top|port) (netlist|parasitics)\s+\S.*$"),
     re.compile(r"clocks\s+\S.*$"),
+    re.compile(r"liberty\s+\S+\.lib$"),
     re.compile(r"Found \d+ (partially )?unannotated drivers\.$"),
     re.compile(r"(top|partition) drivers without full parasitics: \d+$"),
     re.compile(r"  +\S.*$"),
