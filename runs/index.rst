@@ -229,16 +229,41 @@ the banks. The records beside this file give cause and fix.
      - 0
      - 0 (both, sign-off)
      - 360,128 (top)
+   * - release-1
+     - both
+     - 1a6ac56, clean checkout (release 1.0)
+     - GDS and sign-off, partition PASS, top PASS, --release PASS at both levels
+     - +0.183 (top, sign-off)
+     - 0
+     - +0.077 (top, sign-off)
+     - 0
+     - 0 (both, sign-off)
+     - 360,128 (top)
+   * - trial-scan
+     - nlec_top
+     - 88f9667 with the partition scan pins over the channel between the partitions
+     - global route; stopped in detailed routing (2 Metal5 shorts after 60 iterations)
+     - -0.108 (flow, global route)
+     - -0.251
+     - +0.032
+     - 0
+     - 2 (router, first antenna round)
+     - 
 
-Records:
+Records, by title:
 
-- first_synthesis.rst: the first synthesis and the choice of three lanes.
-- port_route_1.rst: the partition's first pass to GDS and sign-off.
-- port_route_2.rst: the slew and scan-chain fixes, and the partition's second sign-off run.
-- top_place_1.rst: the top's placement, the partition answers that broke its budget, and the later regression (top-place-2).
-- top_route_1.rst: the top's clock tree and a global route that did not converge, with the cause.
-- top_route_2.rst: the floorplan rework of the top, its four routing passes and the routed repair.
-- top_route_3.rst: the capture flops beside the tables, the grid straps on rows, the blocked partition margins and
-  the routed top that followed.
-- signoff_1.rst: make signoff from a clean checkout, with both levels' verdicts and the own checks.
-- signoff_2.rst: the second make signoff from a clean checkout, with both levels at SIGNOFF PASS.
+- "First synthesis and the number of lanes": the first synthesis and the choice of three lanes.
+- "Partition, first pass to GDS (port-route-1)": the partition's first pass to GDS and sign-off.
+- "Partition, second pass (port-route-2)": the slew and scan-chain fixes, and the partition's second sign-off run.
+- "Top placement (top-place-stub, top-place-1)": the top's placement, the partition answers that broke its budget,
+  and the later regression (top-place-2).
+- "Top, first clock tree and global route (top-route-1)": the top's clock tree and a global route that did not
+  converge, with the cause.
+- "Top floorplan rework and first routed top (top-place-3, top-route-2 to top-route-5)": the floorplan rework of the
+  top, its four routing passes and the routed repair.
+- "Capture flops beside the tables, grid straps on rows and blocked partition margins (top-route-8 to
+  top-route-11)": the routed top that followed those fixes.
+- "make signoff from a clean checkout (signoff-1)": both levels' verdicts and the own checks.
+- "make signoff from a clean checkout (signoff-2)": both levels at SIGNOFF PASS.
+- "Release 1.0 (release-1)": the release run with the release bars, the flat timing library finding and the scan
+  pin trial (trial-scan).
