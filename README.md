@@ -9,41 +9,62 @@ scorer promotes strong terms from the pool of 665. The design is four copies of 
 
 ![routed top](runs/images/nlec_top.png)
 
-The routed top of run signoff-2: the four partitions, the strip with the score tables at its east end facing the
+The routed top of release 1.0: the four partitions, the strip with the score tables at its east end facing the
 channel between their rows, and the east column with the AHB slave and the fuse keep-out at its south end.
+
+## Release 1.0
+
+Release 1.0 is commit 1a6ac56. Run release-1 (`make signoff` from a clean checkout of that commit, with an empty
+build folder) gave SIGNOFF PASS for `nlec_port` and `nlec_top`, and `signoff run --release` passed on both
+levels' databases of that run. Every own check of `make signoff` passed except flat timing, which misses only on
+the partitions' scan ports in `func` (see below). Both levels' final databases and GDS from release-1 are
+identical files to those of run signoff-2, so its layout is the one signed off in runs/signoff.csv. The record is
+"Release 1.0 (release-1)" among the run records.
 
 ## Targets and results
 
-Figures come from run signoff-2 (`make signoff` from a clean checkout of b3ed1c7, runs/signoff_2.rst) unless the
-run column names another. Its top is the same layout as run top-route-11, whose figures stand in
-runs/signoff.csv.
+All figures come from run release-1 unless the run column names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 7.5 ns at slow with 5% OCV, both modes | setup +0.005 ns, hold +0.068 ns at slow and +0.041 ns at fast (sign-off) | signoff-2 |
-| core clock, top | 7.5 ns at slow | setup +0.183 ns at slow, hold +0.210 ns at slow and +0.077 ns at fast (sign-off) | signoff-2 |
-| flat timing across the hierarchy | both modes closed | hold met in both modes and corners, shift met; func at slow misses on 21 scan ports (up to 1.059 ns over their budget) and by 0.155 ns inside the partitions | signoff-2 |
+| core clock, partition | 7.5 ns at slow with 5% OCV, both modes | setup +0.005 ns, hold +0.068 ns at slow and +0.041 ns at fast (sign-off) | release-1 |
+| core clock, top | 7.5 ns at slow | setup +0.183 ns at slow, hold +0.210 ns at slow and +0.077 ns at fast (sign-off) | release-1 |
+| flat timing across the hierarchy | both modes closed | setup +0.005 ns at slow, hold met in both modes and corners, shift met; in `func` 22 partition scan ports exceed their port budget by up to 1.019 ns | release-1 |
 | replica interval | 16 cycles | 16 | bench workload, CI |
-| latency, transmit to replica | 36 cycles or fewer, equal on every port | 30, spread 0 on RTL and on both levels' final netlists | bench workload; check-gates-top in signoff-2 |
-| partition size | about 19,000 cells (ceiling 38,000) | 29,734 cells, 3,246 flops, 3 banks (three lanes) | signoff-2 |
-| top size | about 11,000 cells of its own (ceiling 22,000) | 14,630 logic cells, 15,792 with buffers and ties | signoff-2 |
-| partition utilization | 54% | 56.3% routed | signoff-2 |
-| plain channels | 40 um or less | 39.84 um | signoff-2 |
-| fuse keep-out | no cell, SRAM, signal wire or via | none found by the floorplan check on the routed top | signoff-2 |
-| TopMetal2 spacing (TM2.bR) | 5 um between lines wider than 5 um | 10.000 um at the closest, no violation (own check on the top's GDS) | signoff-2 |
-| bus table | stations, layers and feedthroughs as stated | 308 items passed on the routed top | signoff-2 (rerun of the check) |
-| DRC and LVS | clean | no DRC marker, LVS clean, at both levels | signoff-2 |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.036% at 31.8 mW; top 0.055% at 149.1 mW | signoff-2 |
-| coverage | 90% of lines and branches | partition 99.1% and 97.6%, top 99.4% and 98.4% | signoff-2 |
-| mutants | 26 of 30, 14 of 20 | top 29 of 30 and 18 of 20; partition 27 of 30 and 20 of 20 with the bench before ce419e9, whose sign-off ran before that commit was pulled (30 of 30 with the new bench in a bench and mutants run of its own, not yet in a sign-off run) | signoff-2 |
+| latency, transmit to replica | 36 cycles or fewer, equal on every port | 30, spread 0 on RTL and on both levels' final netlists | bench workload; check-gates-top in release-1 |
+| partition size | about 19,000 cells (ceiling 38,000) | 29,734 cells, 3,246 flops, 3 banks (three lanes) | release-1 |
+| top size | about 11,000 cells of its own (ceiling 22,000) | 14,630 logic cells, 15,792 with buffers and ties | release-1 |
+| partition utilization | 54% | 56.3% routed | release-1 |
+| plain channels | 40 um or less | 39.84 um | release-1 |
+| fuse keep-out | no cell, SRAM, signal wire or via | none found by the floorplan check on the routed top | release-1 |
+| TopMetal2 spacing (TM2.bR) | 5 um between lines wider than 5 um | 10.000 um at the closest, no violation (own check on the top's GDS) | release-1 |
+| bus table | stations, layers and feedthroughs as stated | 308 items passed on the routed top | release-1 |
+| DRC and LVS | clean | no DRC marker, LVS clean, at both levels | release-1 |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.036% at 31.8 mW; top 0.055% at 149.1 mW | release-1 |
+| coverage | 90% of lines and branches | partition 99.1% and 97.6%, top 99.4% and 98.4% | release-1 |
+| mutants | 26 of 30, 14 of 20 | partition 30 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | release-1 |
 
-Both levels give SIGNOFF PASS in signoff-2. The design is not signed off as a whole, because the project's flat
-timing across the hierarchy still misses in `func` at slow: the partitions' scan ports, which the top does not
-register, need more than the 60% share that the partition's constraints leave the top, and one clock-gate enable
-inside each partition reads 0.155 ns short in the flat run while the partition's own sign-off passes it.
-signoff/pending lists both with their figures. In signoff-2 three own steps failed on faults of their make rules
-(the bus check, the routed floorplan check's bad-input test and the flat timing test); the rules were corrected
-and the steps passed when run again on that run's databases.
+## What is signed off and what is open
+
+Both levels are signed off by the sign-off command at every target. The design is not yet signed off as a whole,
+because the project's flat timing across the hierarchy still misses in `func` at slow on the partitions' scan
+ports. The top does not register the partition scan pins, and the path from the north scan pins to the
+partitions in the west half takes more than the 60% of the period that the partition's constraints leave the top.
+In `shift`, the only mode in which these pins carry data, every port meets its budget. Two attempts to close it
+are recorded, and signoff/pending holds the row with its figures.
+
+Weaknesses found and left open:
+
+- The flow times with the kit's standard-cell Liberty (revision 0.1.4), while the sign-off command reads the flow
+  platform's copy (revision 0.1.3), which is about 2% faster. With the kit's views, the partition's worst path
+  (a clock-gate enable in `g_lane[1].u_list`) reads -0.15 ns where sign-off reads +0.005 ns. Flat timing now reads
+  the views that sign-off reads.
+- The ECO stage's own slack after its full reroute (-0.226 ns) disagrees with a fresh session on the final
+  database and with sign-off (+0.183 ns). The cause is not found, and the stage's figure is not taken as a result.
+- The drop along the top's TopMetal2 straps is outside the sign-off figure, and the integration notes give it as
+  a hand estimate (0.29% when every strap is fed at both die edges).
+- The partition's func constraints say in a comment that the top drives the scan pins from its port registers,
+  which it does not.
 
 ## RTL freeze
 
@@ -62,7 +83,7 @@ report, a review finding or a failing test.
 | constraints/ | SDC by level and mode |
 | flow/ | Yosys and OpenROAD scripts, one per stage, and the make rules |
 | designs/, signoff/ | the design files and sign-off configurations of both levels, with the locked limits |
-| doc/ | the plan, the interface specification, the design review and the verification plan |
+| doc/ | the plan, the interface specification, the integration notes, the bus table, the design review and the verification plan |
 | runs/ | the run table, run records, report excerpts and layout pictures |
 
 ## Tools
@@ -84,5 +105,7 @@ its Python module, Verilator, Icarus Verilog, Python 3, jq, and the IHP SG13G2 k
 | `make top-final` | the top through clock tree, routing, the routed repair and fill to `build/nlec_top/6_final.gds` |
 | `make signoff` | both levels rebuilt to GDS, `signoff run` on each, and the project's own checks, with a summary in `build/signoff/summary.txt` |
 | `make port-abstract` | the partition's LEF and one Liberty view per corner |
+| `make handoff` | both levels' hand-off views from the final files (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) in `build/handoff`, with a README that marks estimates |
+| `make port-budget-table RUN=NAME` | the integration notes' port budget table from the flat timing reports of a run |
 
 The test command is `.ci/run`.
