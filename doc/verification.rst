@@ -185,7 +185,8 @@ Design review findings and required cases
 Results
 -------
 
-The twelve runs below are those of the top's sign-off in run signoff-2, which ran the bench of commit ce419e9.
+The twelve runs below are those of the top's sign-off in run signoff-2, which ran the bench of commit ce419e9 (run
+release-1 gave the same cycle counts).
 Together they simulate about 380,000 core cycles.
 
 .. list-table::
@@ -260,10 +261,9 @@ Together they simulate about 380,000 core cycles.
    * - mutants caught, control logic, partition
      - 20 of 20
 
-Coverage, the figures of the workload run and the top's mutant figures come from each level's sign-off in run
-signoff-2. The partition's sign-off in that run used the bench from before ce419e9 and caught 27 of 30 mutants
-(20 of 20 in control logic). Its figure of 30 of 30 comes from a bench and mutant run with the bench of ce419e9
-outside sign-off, which is not yet listed among the runs.
+Coverage, the figures of the workload run and the mutant figures come from each level's sign-off in run
+release-1, with the bench of ce419e9 at both levels. The figures of the top equal those of signoff-2, whose
+partition sign-off still ran the older bench and caught 27 of 30 mutants there.
 
 The bench's own model agrees with every replica, list entry and bank word of the vector files. The bench once took
 STATUS.FREE to follow ``rsp_free``, which is 0 on a disabled port, while the RTL showed the lanes with room. The
