@@ -12,11 +12,20 @@ ci-model:
 	python3 tests/cases/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
 
+# SCORES
+# $(call ci_scores,LEVEL,FOLDER) prints the mutant and coverage scores from the run's report, and fails where the
+# mutant scores are missing.
+ci_scores = jq -er '(.checks.mutants.items // []) as $$mutants | if ($$mutants | length) == 2 \
+    then ($$mutants + (.checks.coverage.items // []))[] | "$(1) \(.name): \(.text | sub("; see .*"; ""))" \
+    else error("$(1): no mutant scores in the report") end' $(2)/report.json
+
 ci-function-top:
 	signoff run signoff/nlec_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/top-function
+	@$(call ci_scores,nlec_top,$(CI)/top-function)
 
 ci-function-port:
 	signoff run signoff/nlec_port.toml --only lock,design,bench,mutants --out $(CI)/port-function
+	@$(call ci_scores,nlec_port,$(CI)/port-function)
 
 ci-early-port: ci-port
 	signoff run signoff/nlec_port.toml --early $(PORT)/3_1_global_place.odb --out $(CI)/port-early
