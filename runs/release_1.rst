@@ -148,7 +148,17 @@ Attempt 2 (trial-scan) placed the partition scan pins (``scan_in[17:0]``, ``scan
 over the channel between the west and east partitions, and kept ``scan_in[18]``, ``scan_out[18]``, ``scan_en``
 and ``scan_mode`` over the east column, on signoff-2's partition. The first try with every scan pin over the
 channel stopped in placement (DPL-0036), because repeaters of the AHB slave's scan nets along the north edge fell
-outside its region. At global route the second try gave these arrivals (slow, estimated parasitics):
+outside its region. The second try changed only the north pin loop of the top's floorplan script, which is not
+committed:
+
+.. code-block:: tcl
+
+   set column_scan_bits {scan_in[18] scan_out[18] scan_en scan_mode}
+   set channel_middle [expr {$west_x + $partition_width + $partition_channel / 2.0}]
+   set x [expr {$channel_middle - ([llength $scan_bits] - 1) * $north_pitch / 2.0}]
+   # scan_bits: every other scan pin, placed from x at the north pitch, Metal2 and Metal4 alternating
+
+At global route it gave these arrivals (slow, estimated parasitics, the top's flow constraints):
 
 .. list-table::
    :header-rows: 1
