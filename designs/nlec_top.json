@@ -17,6 +17,7 @@
     "rtl/nlec_port.sv",
     "rtl/nlec_booth_multiplier.sv",
     "rtl/nlec_port_regs.sv",
+    "rtl/nlec_scan_stage.sv",
     "rtl/nlec_ahb_slave.sv",
     "rtl/nlec_regs.sv",
     "rtl/nlec_term_enum.sv",

@@ -27,6 +27,8 @@ set tm2_wide 5.0
 set tm2_run 50.0
 set tm2_space 5.0
 set top_chains {16 17 18}
+# Scan registers of the partitions' chains stand this near their partition's scan pin.
+set stage_reach 60.0
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -651,6 +653,89 @@ foreach bit $top_chains {
         miss "chain $bit mixes clock roots [dict keys $clocks]"
     }
 }
+# Each partition chain N of partition P runs from scan_in[4P+N] through one scan register to the partition's
+# scan_in[N], and from its scan_out[N] through another to scan_out[4P+N]. Both registers stand beside the pin.
+proc stage_register {net bit where} {
+    set loads [scan_loads $net $bit]
+    if {[llength $loads] != 1 || [lindex $loads 0] eq "port"} {
+        miss "chain $bit: [llength $loads] scan loads $where, where one scan register belongs"
+        return ""
+    }
+    set inst [lindex $loads 0]
+    if {![string match $::scan_stage_pattern [$inst getName]]} {
+        miss "chain $bit: [$inst getName] $where is not a partition scan register"
+        return ""
+    }
+    if {[dict get $::scan_flops [$inst getName]]} {
+        miss "flop [$inst getName] is on two chains"
+    }
+    dict set ::scan_flops [$inst getName] 1
+    return $inst
+}
+
+# Whether a net reaches a pin, through repeaters.
+proc reaches {net target} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $target} {
+                return 1
+            }
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {$bterm eq $target} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc beside {inst pin} {
+    lassign [$inst getLocation] x y
+    set box [$pin getBBox]
+    set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+    if {$distance > [ord::microns_to_dbu $::stage_reach]} {
+        miss_each "partition scan registers farther than $::stage_reach um from their pins" [$inst getName]
+    }
+}
+
+set stage_count 0
+foreach {name placement} $partition_targets {
+    set partition_inst [$block findInst $name]
+    regexp {([0-9]+)$} $name -> index
+    for {set chain 0} {$chain < 4} {incr chain} {
+        set bit [expr {4 * $index + $chain}]
+        set partition_in [$partition_inst findITerm "scan_in\[$chain\]"]
+        set partition_out [$partition_inst findITerm "scan_out\[$chain\]"]
+        set in_register [stage_register [[$block findBTerm "scan_in\[$bit\]"] getNet] $bit "on the scan pin"]
+        if {$in_register ne ""} {
+            incr stage_count
+            beside $in_register $partition_in
+            if {![reaches [[$in_register findITerm Q] getNet] $partition_in]} {
+                miss "chain $bit: [$in_register getName] does not reach $name/scan_in\[$chain\]"
+            }
+        }
+        set out_register [stage_register [$partition_out getNet] $bit "on $name/scan_out\[$chain\]"]
+        if {$out_register ne ""} {
+            incr stage_count
+            beside $out_register $partition_out
+            if {![reaches [[$out_register findITerm Q] getNet] [$block findBTerm "scan_out\[$bit\]"]]} {
+                miss "chain $bit: [$out_register getName] does not reach scan_out\[$bit\]"
+            }
+        }
+    }
+}
+puts "partition chains: $stage_count scan registers beside their partitions"
+
 set unchained [dict size [dict filter $scan_flops value 0]]
 if {$unchained} {
     miss "$unchained scan flops of the top are on no chain"

@@ -130,7 +130,8 @@ check-top-final: $(TOP)/6_final.odb
 	    flow/check_floorplan_top.tcl)
 
 # The check must fail on a database with a partition in the wrong orientation, a cell in the fuse keep-out, a
-# table's capture flop moved away from its pin and no Metal2 obstruction over u_port3.
+# table's capture flop moved away from its pin, no Metal2 obstruction over u_port3, one partition scan register
+# moved away from its partition and another taken off its chain.
 test-check-top: $(TOP)/5_place.odb
 	@mkdir -p $(TOP)/tests
 	printf '%s\n' 'read_db $<' 'set block [ord::get_db_block]' \
@@ -147,6 +148,9 @@ test-check-top: $(TOP)/5_place.odb
 	    '    if {[[$$shape getTechLayer] getName] ne "Metal2"} continue' \
 	    '    if {[$$shape xMin] + [$$shape xMax] == [$$port xMin] + [$$port xMax]} {' \
 	    '        odb::dbObstruction_destroy $$obstruction' '    }' '}' \
+	    'set stages {}' 'foreach cell [$$block getInsts] {' \
+	    '    if {[string match g_scan_stage* [$$cell getName]]} { lappend stages $$cell }' '}' \
+	    '[lindex $$stages 0] setLocation 200000 1200000' '[[lindex $$stages 1] findITerm SCD] disconnect' \
 	    'write_db $(TOP)/tests/bad_floorplan.odb' | $(top_openroad) > $(TOP)/tests/bad_floorplan.log 2>&1
 	@if $(TOP_ENV) ODB=$(TOP)/tests/bad_floorplan.odb $(OPENROAD) -no_init -no_splash -exit \
 	        flow/check_floorplan_top.tcl > $(TOP)/tests/check_bad_floorplan.log 2>&1; then \
@@ -155,6 +159,8 @@ test-check-top: $(TOP)/5_place.odb
 	@grep -h "MISS" $(TOP)/tests/check_bad_floorplan.log
 	@grep -q "capture flops stand over" $(TOP)/tests/check_bad_floorplan.log
 	@grep -q "no Metal2 obstruction covers partition u_port3" $(TOP)/tests/check_bad_floorplan.log
+	@grep -q "partition scan registers farther than" $(TOP)/tests/check_bad_floorplan.log
+	@grep -q "scan loads on" $(TOP)/tests/check_bad_floorplan.log
 	@echo "check_floorplan_top fails on the bad floorplan, as it must"
 
 # The routed part must fail on a DEF with one signal wire, in its NETS section, put into the fuse keep-out 50 um

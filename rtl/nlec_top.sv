@@ -166,14 +166,31 @@ module nlec_top
     );
   end
 
+  // PARTITION SCAN REGISTERS
+  // Each partition's four chains pass through a register on each side, beside its scan pins, as the partition's
+  // port budgets assume. Chain N of partition P is scan_in[4P+N] to scan_out[4P+N].
+  logic [PORTS-1:0][3:0] partition_scan_in;
+  logic [PORTS-1:0][3:0] partition_scan_out;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_scan_stage
+    nlec_scan_stage u_scan_stage (
+      .clk                (clk),
+      .rst_n              (core_rst_n),
+      .pin_scan_in        (scan_in[4*port +: 4]),
+      .pin_scan_out       (scan_out[4*port +: 4]),
+      .partition_scan_in  (partition_scan_in[port]),
+      .partition_scan_out (partition_scan_out[port])
+    );
+  end
+
   // PARTITIONS
   nlec_port u_port0 (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
-    .scan_in    (scan_in[3:0]),
-    .scan_out   (scan_out[3:0]),
+    .scan_in    (partition_scan_in[0]),
+    .scan_out   (partition_scan_out[0]),
     .tx_code    (port_tx_code[0]),
     .tx_valid   (port_tx_valid[0]),
     .err_data   (port_err_data[0]),
@@ -203,8 +220,8 @@ module nlec_top
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
-    .scan_in    (scan_in[7:4]),
-    .scan_out   (scan_out[7:4]),
+    .scan_in    (partition_scan_in[1]),
+    .scan_out   (partition_scan_out[1]),
     .tx_code    (port_tx_code[1]),
     .tx_valid   (port_tx_valid[1]),
     .err_data   (port_err_data[1]),
@@ -234,8 +251,8 @@ module nlec_top
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
-    .scan_in    (scan_in[11:8]),
-    .scan_out   (scan_out[11:8]),
+    .scan_in    (partition_scan_in[2]),
+    .scan_out   (partition_scan_out[2]),
     .tx_code    (port_tx_code[2]),
     .tx_valid   (port_tx_valid[2]),
     .err_data   (port_err_data[2]),
@@ -265,8 +282,8 @@ module nlec_top
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
-    .scan_in    (scan_in[15:12]),
-    .scan_out   (scan_out[15:12]),
+    .scan_in    (partition_scan_in[3]),
+    .scan_out   (partition_scan_out[3]),
     .tx_code    (port_tx_code[3]),
     .tx_valid   (port_tx_valid[3]),
     .err_data   (port_err_data[3]),

@@ -68,6 +68,42 @@ if {$moved == 0 || $moved != $data_pins} {
 }
 estimate_parasitics -placement
 
+# PARTITION SCAN REGISTERS
+# Each partition's scan registers stand beside its scan pins, outside its halo on the side that the pins face, so
+# that the wire from the north scan pins is timed between the pins and the registers and not against the
+# partition's port budget. Unregistered, that wire brought 22 scan ports of three partitions up to 1.02 ns past
+# their 4.5 ns budget in the flat run of release-1.
+set stage_moved 0
+foreach flop [$block getInsts] {
+    if {![string match $scan_stage_pattern [$flop getName]]} continue
+    set pin ""
+    foreach term {D Q} {
+        foreach iterm [[[$flop findITerm $term] getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq $partition} {
+                set pin $iterm
+            }
+        }
+    }
+    if {$pin eq ""} {
+        error "scan register [$flop getName] meets no partition pin"
+    }
+    set outline [[$pin getInst] getBBox]
+    set pin_box [$pin getBBox]
+    set reach [ord::microns_to_dbu [expr {$macro_halo + $scan_stage_offset}]]
+    if {[$pin_box yCenter] - [$outline yMin] < [$outline yMax] - [$pin_box yCenter]} {
+        set y [expr {[$outline yMin] - $reach - [[$flop getMaster] getHeight]}]
+    } else {
+        set y [expr {[$outline yMax] + $reach}]
+    }
+    $flop setLocation [$pin_box xCenter] $y
+    incr stage_moved
+}
+if {$stage_moved == 0} {
+    error "no partition scan register matches $scan_stage_pattern"
+}
+puts "partition scan registers: $stage_moved placed beside their partitions' scan pins"
+estimate_parasitics -placement
+
 # SCAN ORDER
 # The scan pins sit on the north edge over the east column, far from most of the top's flops. Once the cells
 # have places, the two core chains are stitched again: the northern half of the core flops makes chain 16 and the

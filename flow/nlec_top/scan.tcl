@@ -11,17 +11,33 @@ set block [ord::get_db_block]
 # SCAN FLOPS
 # Each chain stays in one clock domain, so no lockup latch is needed. scan_replace must run before the grid.
 set flop_masters [dict keys $scan_cells]
+# The partitions' scan registers are left out of the top's chains.
 proc domain_flops {clock} {
     set names {}
     foreach cell [all_registers -rise_clock $clock -edge_triggered] {
-        if {[get_property $cell ref_name] in $::flop_masters} {
-            lappend names [[sta::sta_to_db_inst $cell] getName]
+        set name [[sta::sta_to_db_inst $cell] getName]
+        if {[get_property $cell ref_name] in $::flop_masters && ![string match $::scan_stage_pattern $name]} {
+            lappend names $name
         }
     }
     return [lsort -dictionary $names]
 }
 set core_flops [domain_flops core_clk]
 set fabric_flops [domain_flops fabric_clk]
+set stage_flops {}
+foreach inst [$block getInsts] {
+    if {[string match $scan_stage_pattern [$inst getName]]} {
+        if {[[$inst getMaster] getName] ni $flop_masters} {
+            error "scan register [$inst getName] is a [[$inst getMaster] getName], not a flop"
+        }
+        lappend stage_flops [$inst getName]
+    }
+}
+# Four chains a partition, a register on each side.
+set partition_count [llength [lsearch -all -exact [lmap inst [$block getInsts] {[$inst getMaster] getName}] $partition]]
+if {$partition_count == 0 || [llength $stage_flops] != 8 * $partition_count} {
+    error "[llength $stage_flops] partition scan registers, for $partition_count partitions"
+}
 
 set flop_count 0
 foreach inst [$block getInsts] {
@@ -29,8 +45,9 @@ foreach inst [$block getInsts] {
         incr flop_count
     }
 }
-if {$flop_count != [llength $core_flops] + [llength $fabric_flops]} {
-    error "[expr {$flop_count - [llength $core_flops] - [llength $fabric_flops]}] flops are on no rising clock edge"
+set clocked [expr {[llength $core_flops] + [llength $fabric_flops] + [llength $stage_flops]}]
+if {$flop_count != $clocked} {
+    error "[expr {$flop_count - $clocked}] flops are on no rising clock edge"
 }
 scan_replace
 
@@ -89,6 +106,19 @@ proc stitch {bit names} {
     $output disconnect
     $output connect $previous
     return [list [llength $insts] [[lindex $insts 0] getName] [[lindex $insts end] getName]]
+}
+
+# PARTITION SCAN REGISTERS
+# A scan register passes its chain on in both modes: its scan input is its functional input, the scan pin or the
+# partition's scan output.
+foreach name $stage_flops {
+    set inst [$block findInst $name]
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} {
+        error "scan register $name has no input"
+    }
+    [$inst findITerm SCD] connect $net
+    [$inst findITerm SCE] connect [port_net scan_en]
 }
 
 set half [expr {([llength $core_flops] + 1) / 2}]

@@ -107,6 +107,11 @@ set table_strap_pitch 12.0
 # scan_in[16] and [17] feed the top's two core chains, scan_in[18] its fabric chain.
 set core_chains {16 17}
 set fabric_chain 18
+# Each partition's chains pass through the top's scan registers on both sides of the partition (nlec_scan_stage).
+# Those flops belong to the partitions' chains, not the top's, and stand beside the partition's scan pins.
+set scan_stage_pattern {g_scan_stage*}
+# How far the scan registers stand from the partition's pin edge, beyond the halo.
+set scan_stage_offset 4.0
 
 # PLACEMENT
 # The scorer's cells packed to 80 to 86% in 100 um bins at a density of 0.80, and detailed routing stalled there
