@@ -60,8 +60,10 @@ Notes on the figures:
 - The crossing buses are about 3 mm, from the north end of the east column to the register block. Their address
   and data are held stable through a transfer, so they are bounded by the crossings' maximum delay (one period of
   the capturing clock, clock latencies left out) rather than by a setup check.
-- The scan buses reach from the north pins over the east column to each partition. They carry no register and are
-  timed only in ``shift``, at 50 ns.
+- The scan buses reach from the north pins over the east column to each partition. Scan data passes one register
+  beside the partition's scan pins on each side (one station), so the long wire is timed between the north pins
+  and that register, in the top's own share. ``scan_en`` and ``scan_mode`` carry no register: both modes hold them
+  constant, and they switch only between shift patterns at 50 ns.
 - The configuration request and command buses share most of their bits between the four partitions (address,
   data, lane, delays), so one net fans out from the scorer's region to all four. Some of those bits reach the east
   partitions over the tables on the upper layers or through the table channel rather than along a band.
@@ -105,10 +107,13 @@ the width of ``transmit 2`` set to 10 and the stations of ``command 1`` set to 1
 Results
 -------
 
-We ran the check on the routed top of run signoff-2 (``6_final.odb``). Every stated length lies within the
-check's tolerance of the length measured on that database. The first check in signoff-2 was marked failed by its
-make rule, whose count of unchecked items with ``grep -c`` exits 1 on a count of zero, so the figures below are
-from the check run again on the same database after the rule was corrected (run record of signoff-2).
+The check ran on the routed top of run signoff-3 (``6_final.odb``), the first top with the partition scan
+registers. Every stated length lies within the check's tolerance of the length measured on that database. The
+scan rows were split there into scan data (one station, the scan register beside the partition) and
+``scan_en``/``scan_mode`` (no station), and four stated lengths were set from the placed top of that change:
+``scan 0`` and ``scan 2`` now end at the registers on the partition's pin edge rather than at the partition's
+middle, and ``command 0`` and ``score table write 0`` moved with the placement of the strip (1.09 and 1.04 mm
+placed, against 1.5 and 0.8 mm stated before). The bad table is the same table with its two changes.
 
 .. list-table::
    :header-rows: 1
@@ -118,18 +123,18 @@ from the check run again on the same database after the rule was corrected (run 
      - passed
      - failed
      - not checked
-   * - ``6_final.odb``, signoff-2
+   * - ``6_final.odb``, signoff-3
      - ``flow/bus/buses.csv``
-     - 308
+     - 336
      - 0
      - 0
-   * - ``6_final.odb``, signoff-2
+   * - ``6_final.odb``, signoff-3
      - ``tests/cases/bus_wrong_width.csv``
-     - 306
+     - 334
      - 2
      - 0
 
-Every item passes on the routed top. No bus has a station, no bus meets a partition pin but its own, no wire of a
+Every item passes on the routed top. No bus has a station but the scan data buses, no bus meets a partition pin but its own, no wire of a
 bus lies inside a partition outline, and the buses use Metal2 to TopMetal1. The bad table fails on exactly its two
 changes:
 
@@ -166,17 +171,18 @@ matches nothing or a missing file fails the run.
 Until the top is routed the run uses the placed top, without parasitics and with ideal clocks, and it always
 fails.
 
-In run signoff-2 every driver of the flat design had its parasitics. Hold was met in both modes at both corners
-(+0.052 ns at slow and +0.031 ns at fast in ``func``), ``shift`` was met, and ``func`` at fast had no miss. In
-``func`` at slow the run failed on 22 misses:
+In run signoff-3 every driver of the flat design had its parasitics, and the run passed with no miss in either
+mode at either corner: setup +0.005 ns at slow in ``func`` (inside each partition, at the clock-gate enable of
+``g_lane[1].u_list.g_entry[2].u_gate``, the partition's own worst path), hold +0.068 ns at slow and +0.041 ns at
+fast, and ``shift`` met. Every partition port is within its budget. The scan ports, now driven by and driving
+the top's scan registers beside each partition, use at most 0.904 ns (inputs) and 1.689 ns (outputs) of the 4.5
+ns share.
 
-- 21 scan ports of ``u_port0``, ``u_port1`` and ``u_port3`` over their 4.5 ns setup budget, by up to 1.059 ns.
-  The top does not register its scan pins, and the wire from the north pins does not fit the 60% share that the
-  partition leaves the top.
-- Setup -0.155 ns inside each partition at ``g_lane[1].u_list.g_entry[2].u_gate`` (GATE), a path that the
-  partition's own sign-off passes at +0.005 ns. That run read the kit's standard-cell Liberty views, as the flow
-  does. The run now reads the views that sign-off reads, and no recorded run has timed the flat design with them
-  yet.
+Earlier runs failed here. In release-1, 22 scan ports of ``u_port0``, ``u_port1`` and ``u_port3`` were over
+their 4.5 ns setup budget by up to 1.019 ns, because the top did not register its scan pins and the wire from
+the north pins did not fit the 60% share. In signoff-2 the run also read the kit's standard-cell Liberty views,
+as the flow does, and the partition's clock-gate enable read -0.155 ns; flat timing now reads the views that
+sign-off reads.
 
-The budget, use and margin of every partition port in that run are tabulated in "Partition port budgets and the
-top's share in flat timing".
+The budget, use and margin of every partition port in run signoff-3 are tabulated in "Partition port budgets and
+the top's share in flat timing".

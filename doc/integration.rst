@@ -9,8 +9,10 @@ fabric (AHB-Lite) and the tester (scan). These notes give what the chip must pro
 ports and their behavior are in the interface specification, and the long buses inside the top are listed in
 the Bus table (section Table), which we do not repeat here.
 
-Figures that come from a build name the run that made them. At present that is run release-1, described in the
-run record "Release 1.0 (release-1)". The port budget table and the clock arrivals below
+Figures that come from a build name the run that made them. The partition's figures come from run release-1
+(run record "Release 1.0 (release-1)"); the partition has not changed since, and run signoff-3 reused its
+databases. The top's figures come from run signoff-3 (run record "Scan registers beside the partitions
+(signoff-3)"), the first with the partition scan registers. The port budget table and the clock arrivals below
 are generated from the flat timing reports, so they follow each new run.
 
 Outline and pins
@@ -161,7 +163,7 @@ IR drop
 ^^^^^^^
 
 The 3% static IR-drop limit per rail is shared between the levels, because their drops add: 2.0% inside the
-partition and 1.0% in the top. Sign-off measured, in run release-1:
+partition and 1.0% in the top. Sign-off measured, in runs release-1 (partition) and signoff-3 (top):
 
 .. list-table::
    :header-rows: 1
@@ -177,15 +179,15 @@ partition and 1.0% in the top. Sign-off measured, in run release-1:
      - 0.031% (0.38 mV)
      - 2.0%
    * - ``nlec_top``, with the four partitions
-     - 149.1 mW
-     - 0.041% (0.50 mV)
-     - 0.055% (0.66 mV)
+     - 149.7 mW
+     - 0.041% (0.49 mV)
+     - 0.052% (0.62 mV)
      - 1.0%
 
 Each figure holds the level's own supply pins at the ideal voltage over their whole length: the partition's
 TopMetal1 straps and the top's TopMetal2 straps. The drop along the top's straps is therefore not in the top's
 figure, and we estimate it here. One strap is 3,664.8 um long and 10 um wide, 366 squares of TopMetal2 at
-0.0145 ohm per square, so 5.3 ohm. The 149.1 mW draw 124 mA at 1.2 V, or 5.2 mA on each of the 24 ``VDD``
+0.0145 ohm per square, so 5.3 ohm. The 149.7 mW draw 125 mA at 1.2 V, or 5.2 mA on each of the 24 ``VDD``
 straps. Drawn evenly along a strap that is fed at both ends, that current drops 5.2 mA x 5.3 ohm / 8 = 3.4 mV
 (0.29%) at the strap's middle, which leaves the top within its 1.0%. Fed at one end only, the same strap would
 drop four times as much (1.15%), which is why every strap must be joined at both edges.
@@ -198,7 +200,7 @@ chip's line-driver trim fuses. The top puts no cell, SRAM, signal wire or via in
 every signal layer from Metal1 to TopMetal1 is blocked, and the column's TopMetal1 and Metal5 straps end north of
 it. Only the top's TopMetal2 straps cross it, three ``VSS`` and three ``VDD`` straps at the positions above
 (k = 0 to 2), with no via inside the square. The floorplan check found nothing else in it on the routed top of
-run release-1.
+run signoff-3.
 
 The chip may therefore use Metal1 to TopMetal1 inside the square for the fuses and their wiring, which reaches
 them from the south or east die edge. Its TopMetal2 there must keep clear of the top's straps as above.
@@ -240,8 +242,8 @@ pin budgets above.
 - ``clk``: the mean arrival at the top's registers is in the generated table at the end of Port budgets, at slow
   and fast. The score tables and the partitions' banks are clocked about 0.5 ns ahead of the logic on purpose,
   so the spread of arrivals in the top's clock report is not skew for the chip to repair.
-- ``fclk``: the slave's registers see the clock 1.00 to 1.42 ns after the pin at slow and 0.42 to 0.59 ns at
-  fast (the top's final clock report, run release-1).
+- ``fclk``: the slave's registers see the clock 1.06 to 1.49 ns after the pin at slow and 0.44 to 0.63 ns at
+  fast (the top's final clock report, run signoff-3).
 
 Inside the top, each partition's registers sit a fixed insertion after its own ``clk`` pin. The partition's
 abstract gives this insertion as 1.616 ns at slow, 1.048 ns at typical and 0.736 ns at fast (run release-1).
@@ -272,7 +274,7 @@ Scan
 
 Every flop is on a chain, and each chain stays in one clock domain, so no chain needs a lockup latch. The chains
 run from ``scan_in[n]`` to ``scan_out[n]`` on the north edge. ``shift`` holds ``scan_en`` and ``scan_mode`` at
-1 and runs both clocks at 50 ns (20 MHz). Lengths in run release-1:
+1 and runs both clocks at 50 ns (20 MHz). Lengths in run signoff-3:
 
 .. list-table::
    :header-rows: 1
@@ -283,8 +285,8 @@ run from ``scan_in[n]`` to ``scan_out[n]`` on the north edge. ``shift`` holds ``
      - flops
    * - 4P + c (P, c = 0 to 3)
      - ``clk``
-     - chain c of partition ``u_portP``
-     - 812 for c = 0 to 2, 810 for c = 3
+     - chain c of partition ``u_portP``, with one top register before it and one after it
+     - 814 for c = 0 to 2, 812 for c = 3
    * - 16, 17
      - ``clk``
      - the top's own core flops
@@ -294,10 +296,12 @@ run from ``scan_in[n]`` to ``scan_out[n]`` on the north edge. ``shift`` holds ``
      - the AHB slave
      - 142
 
-That is 14,910 scan flops. The longest chain takes 892 shift cycles, 44.6 us at 20 MHz. The scan shift
-simulation passed through all 19 chains of the routed top in run release-1. The partition chains pass through
-the top without a register, so ``scan_in[15:0]`` and ``scan_out[15:0]`` reach the partitions' scan pins from the
-north pins through buffers only.
+That is 14,942 scan flops. The longest chain takes 892 shift cycles, 44.6 us at 20 MHz. The scan shift
+simulation passed through all 19 chains of the routed top in run signoff-3. Each partition chain passes one top
+register (``nlec_scan_stage``) on each side of the partition, placed beside the partition's scan pins, so a
+partition chain is two flops longer at the top's pins than inside the partition, and the tester sees its first
+bit two cycles later. Those registers have the core reset and take their scan input from their functional input,
+so they shift in both modes.
 
 Port budgets
 ------------
@@ -329,10 +333,9 @@ Notes on the table:
 - ``cfg_addr[11]`` is driven low by the register block, because the windows address 2,048 words, and synthesis
   holds it with a tie cell beside each partition, so no path is timed through it. ``scan_en`` and ``scan_mode``
   are held constant in both modes.
-- The partition scan pins miss their ``func`` setup budget in some partitions. The top does not register the
-  scan pins, and the wire from the north pins takes more than the 60% share. These pins carry data only in
-  ``shift``, where they meet their 30 ns budget, and the design is not signed off as a whole until the ``func``
-  miss is resolved.
+- The partition scan pins are driven by and drive the top's scan registers beside them, so they use at most
+  0.904 ns (inputs) and 1.689 ns (outputs) of the 4.5 ns share in ``func``. Without those registers (run
+  release-1) the wire from the north pins had taken up to 5.519 ns, 1.019 ns over the share.
 - Flat timing reads the Liberty views that sign-off reads. With the kit's own standard-cell views, which the flow
   reads and which are about 2% slower, one clock-gate enable inside each partition reads 0.15 ns short (run
   record "Release 1.0 (release-1)", section Flat timing).

@@ -127,7 +127,8 @@ Top ports
      - in, out
      - 19, 19
      - north
-     - scan chains: bits 4P+c are chain c of partition P, 16 and 17 the top's core chains, 18 its fabric chain
+     - scan chains: bits 4P+c are chain c of partition P, with one top register before and one after it, 16 and 17
+       the top's core chains, 18 its fabric chain
 
 Every strobe is high for one cycle. Each ``pP_`` input is sampled on the rising edge of ``clk`` and each ``pP_``
 output changes after it. A transmit strobe must be at least 16 cycles after the previous accepted one, or it is an

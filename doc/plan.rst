@@ -158,7 +158,10 @@ the same cycle. Each partition retimes it in one flop of its own, which ``scan_m
 directly, so an access in the first cycle after its release is served.
 
 Every flop is on a scan chain, and each chain stays in one clock domain. Each partition has four chains of about
-810 flops, and the top adds two core chains and one fabric chain of its own flops. ``scan_en`` selects shift,
+810 flops, and the top adds two core chains and one fabric chain of its own flops. Each partition chain passes
+through one top register on each side (``nlec_scan_stage``), placed beside the partition's scan pins, so the wire
+from the north scan pins is timed between the pins and those registers, within the top's own period, and the
+partition's scan ports see only a short wire from a register, as their budgets assume. ``scan_en`` selects shift,
 and ``scan_mode`` passes the reset pins to the flops during test. The clock gates (sg13g2_slgcp_1 behind
 ``nlec_clock_gate``) take ``scan_en`` on their test enable. The ``shift`` mode holds ``scan_en`` and ``scan_mode``
 at 1 and runs both clocks at 50 ns, and ``func`` holds them at 0.
@@ -172,12 +175,13 @@ Timing budgets
 - Partition ports. Every ``tx_``, ``err_``, ``rep_``, ``cfg_``, ``cmd_`` and ``rsp_`` port is registered on both
   sides, so the partition budget gives the top 60% of the period (4.5 ns) and the partition 40% (3.0 ns) on each.
   The longest top run, from the west pins to the east partitions, was planned at about 2.6 mm (about 1.2 ns with
-  repeaters) and is about 3.2 mm in the routed top (bus table). Flat timing of run signoff-2 met the 4.5 ns share
-  on every transmit, error and replica port.
+  repeaters) and is about 3.2 mm in the routed top (bus table). Flat timing of run signoff-3 met the 4.5 ns share
+  on every partition port.
 - Reset and scan ports of the partition. The partition gives the top the same 60% on ``rst_n`` and the scan ports
-  in ``func``, but the top does not register its scan pins. The wire from the north scan pins does not fit that
-  share, and flat timing of run signoff-2 misses it on 21 scan ports of ``u_port0``, ``u_port1`` and ``u_port3``,
-  by up to 1.059 ns.
+  in ``func``. The top registers the scan data beside each partition (``nlec_scan_stage``), because the wire from
+  the north scan pins does not fit that share: unregistered, flat timing of run release-1 missed it on 22 scan
+  ports of ``u_port0``, ``u_port1`` and ``u_port3``, by up to 1.019 ns. With the registers, run signoff-3 used
+  at most 1.689 ns of it.
 - Scan shift. The top's limits give its pins 20 ns outside the top at the 50 ns shift clock. The partition gives
   its outside 30 ns each way in ``shift``, the same 60% as in ``func``, so that the top's wire from a scan or
   reset pin to a partition fits after the top's 20 ns. A partition budget of 20 ns left that wire nothing.

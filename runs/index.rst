@@ -249,6 +249,16 @@ the banks. The records beside this file give cause and fix.
      - 0
      - 2 (router, first antenna round)
      - 
+   * - signoff-3
+     - both
+     - 0c5bc12 (scan registers beside the partitions), partition stages of release-1
+     - GDS and sign-off, partition PASS; top PASS but for the record of its wire length, then PASS with --record
+     - +0.156 (top, sign-off)
+     - 0
+     - +0.088 (top, sign-off)
+     - 0
+     - 0 (top, sign-off)
+     - 363,404 (top)
 
 Records, by title:
 
@@ -267,3 +277,5 @@ Records, by title:
 - "make signoff from a clean checkout (signoff-2)": both levels at SIGNOFF PASS.
 - "Release 1.0 (release-1)": the release run with the release bars, the flat timing library finding and the scan
   pin trial (trial-scan).
+- "Scan registers beside the partitions (signoff-3)": the third attempt at the scan ports' budget, which closed
+  flat timing.

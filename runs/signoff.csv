@@ -17,16 +17,16 @@ nlec_port,wire_length_um,1.80783e+06
 nlec_top,bench_latency_cycles,30
 nlec_top,bench_latency_spread_cycles,0
 nlec_top,bench_replica_interval_cycles,16
-nlec_top,cell_area_um2,360128
+nlec_top,cell_area_um2,363404
 nlec_top,core_area_um2,8.85844e+06
 nlec_top,die_area_um2,8.98858e+06
 nlec_top,excepted_endpoints,358
 nlec_top,exceptions,12
-nlec_top,hold_slack_ns,0.076777
+nlec_top,hold_slack_ns,0.088482
 nlec_top,max_delays_ns,77.5
 nlec_top,period_ns,7.5
-nlec_top,power_mw,149.059
-nlec_top,setup_slack_ns,0.182665
-nlec_top,synth_cells,15792
-nlec_top,timed_endpoints,10444
-nlec_top,wire_length_um,2.2091e+06
+nlec_top,power_mw,149.722
+nlec_top,setup_slack_ns,0.155686
+nlec_top,synth_cells,15824
+nlec_top,timed_endpoints,10636
+nlec_top,wire_length_um,2.26712e+06

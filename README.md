@@ -9,49 +9,53 @@ scorer promotes strong terms from the pool of 665. The design is four copies of 
 
 ![routed top](runs/images/nlec_top.png)
 
-The routed top of release 1.0: the four partitions, the strip with the score tables at its east end facing the
+The routed top of run signoff-3: the four partitions, the strip with the score tables at its east end facing the
 channel between their rows, and the east column with the AHB slave and the fuse keep-out at its south end.
 
-## Release 1.0
+## Releases and runs
 
 Release 1.0 is commit 1a6ac56. Run release-1 (`make signoff` from a clean checkout of that commit, with an empty
 build folder) gave SIGNOFF PASS for `nlec_port` and `nlec_top`, and `signoff run --release` passed on both
-levels' databases of that run. Every own check of `make signoff` passed except flat timing, which misses only on
-the partitions' scan ports in `func` (see below). Both levels' final databases and GDS from release-1 are
-identical files to those of run signoff-2, so its layout is the one signed off in runs/signoff.csv. The record is
-"Release 1.0 (release-1)" among the run records.
+levels' databases of that run. Every own check passed except flat timing, which missed on the partitions' scan
+ports in `func`. The record is "Release 1.0 (release-1)" among the run records.
+
+Commit 0c5bc12 registers each partition's scan inputs and outputs in the top, beside the partition (the RTL
+change and its reason are in the record "Scan registers beside the partitions (signoff-3)"). Its run signoff-3
+(`make signoff` on the partition's unchanged databases from release-1) gave SIGNOFF PASS for `nlec_port`; the
+top passed every check but `record`, because its wire length grew 2.6% against runs/signoff.csv, and passed
+with the figures recorded again. Every own check passed, flat timing included.
 
 ## Targets and results
 
-All figures come from run release-1 unless the run column names another.
+Figures of the partition come from run release-1, those of the top and of the flat design from run signoff-3,
+unless the run column names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 7.5 ns at slow with 5% OCV, both modes | setup +0.005 ns, hold +0.068 ns at slow and +0.041 ns at fast (sign-off) | release-1 |
-| core clock, top | 7.5 ns at slow | setup +0.183 ns at slow, hold +0.210 ns at slow and +0.077 ns at fast (sign-off) | release-1 |
-| flat timing across the hierarchy | both modes closed | setup +0.005 ns at slow, hold met in both modes and corners, shift met; in `func` 22 partition scan ports exceed their port budget by up to 1.019 ns | release-1 |
+| core clock, top | 7.5 ns at slow | setup +0.156 ns at slow, hold +0.293 ns at slow and +0.088 ns at fast (sign-off) | signoff-3 |
+| flat timing across the hierarchy | both modes closed | setup +0.005 ns at slow, hold +0.068 ns at slow and +0.041 ns at fast, shift met; every partition port within its budget | signoff-3 |
 | replica interval | 16 cycles | 16 | bench workload, CI |
-| latency, transmit to replica | 36 cycles or fewer, equal on every port | 30, spread 0 on RTL and on both levels' final netlists | bench workload; check-gates-top in release-1 |
+| latency, transmit to replica | 36 cycles or fewer, equal on every port | 30, spread 0 on RTL and on both levels' final netlists | bench workload; check-gates-top in signoff-3 |
 | partition size | about 19,000 cells (ceiling 38,000) | 29,734 cells, 3,246 flops, 3 banks (three lanes) | release-1 |
-| top size | about 11,000 cells of its own (ceiling 22,000) | 14,630 logic cells, 15,792 with buffers and ties | release-1 |
+| top size | about 11,000 cells of its own (ceiling 22,000) | 14,662 logic cells, 15,824 with buffers and ties | signoff-3 |
 | partition utilization | 54% | 56.3% routed | release-1 |
-| plain channels | 40 um or less | 39.84 um | release-1 |
-| fuse keep-out | no cell, SRAM, signal wire or via | none found by the floorplan check on the routed top | release-1 |
-| TopMetal2 spacing (TM2.bR) | 5 um between lines wider than 5 um | 10.000 um at the closest, no violation (own check on the top's GDS) | release-1 |
-| bus table | stations, layers and feedthroughs as stated | 308 items passed on the routed top | release-1 |
-| DRC and LVS | clean | no DRC marker, LVS clean, at both levels | release-1 |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.036% at 31.8 mW; top 0.055% at 149.1 mW | release-1 |
-| coverage | 90% of lines and branches | partition 99.1% and 97.6%, top 99.4% and 98.4% | release-1 |
-| mutants | 26 of 30, 14 of 20 | partition 30 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | release-1 |
+| plain channels | 40 um or less | 39.84 um | signoff-3 |
+| fuse keep-out | no cell, SRAM, signal wire or via | none found by the floorplan check on the routed top | signoff-3 |
+| TopMetal2 spacing (TM2.bR) | 5 um between lines wider than 5 um | 10.000 um at the closest, no violation (own check on the top's GDS) | signoff-3 |
+| bus table | stations, layers and feedthroughs as stated | 336 items passed on the routed top | signoff-3 |
+| DRC and LVS | clean | no DRC marker, LVS clean, at both levels | release-1 (partition), signoff-3 (top) |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.036% at 31.8 mW; top 0.052% at 149.7 mW | release-1 (partition), signoff-3 (top) |
+| coverage | 90% of lines and branches | partition 99.1% and 97.6%, top 99.4% and 98.5% | release-1 (partition), signoff-3 (top) |
+| mutants | 26 of 30, 14 of 20 | partition 30 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | release-1 (partition), signoff-3 (top) |
 
 ## What is signed off and what is open
 
-Both levels are signed off by the sign-off command at every target. The design is not yet signed off as a whole,
-because the project's flat timing across the hierarchy still misses in `func` at slow on the partitions' scan
-ports. The top does not register the partition scan pins, and the path from the north scan pins to the
-partitions in the west half takes more than the 60% of the period that the partition's constraints leave the top.
-In `shift`, the only mode in which these pins carry data, every port meets its budget. Two attempts to close it
-are recorded, and signoff/pending holds the row with its figures.
+Both levels are signed off by the sign-off command at every target, and the project's flat timing across the
+hierarchy closes in both modes at both corners with every partition port within its budget (signoff-3). No
+item is pending. The scan ports' budget took three attempts: a larger top share (the partition's flow then
+failed), the scan pins over the channel (not routed clean), and the scan registers beside the partitions, which
+closed it.
 
 Weaknesses found and left open:
 
@@ -59,18 +63,23 @@ Weaknesses found and left open:
   platform's copy (revision 0.1.3), which is about 2% faster. With the kit's views, the partition's worst path
   (a clock-gate enable in `g_lane[1].u_list`) reads -0.15 ns where sign-off reads +0.005 ns. Flat timing now reads
   the views that sign-off reads.
-- The ECO stage's own slack after its full reroute (-0.226 ns) disagrees with a fresh session on the final
-  database and with sign-off (+0.183 ns). The cause is not found, and the stage's figure is not taken as a result.
+- The ECO stage's own slack after its full reroute disagrees with a fresh session on the final database and with
+  sign-off: -0.226 ns against +0.183 ns in release-1, -0.503 ns against +0.233 ns (final stage) and +0.156 ns
+  (sign-off) in signoff-3. The cause is not found, and the stage's figure is not taken as a result.
 - The drop along the top's TopMetal2 straps is outside the sign-off figure, and the integration notes give it as
   a hand estimate (0.29% when every strap is fed at both die edges).
-- The partition's func constraints say in a comment that the top drives the scan pins from its port registers,
-  which it does not.
+- The partition's func constraints say in a comment that the top drives the scan pins from its port registers.
+  The top now drives them from registers, but those are its scan registers (`nlec_scan_stage`), not the west-edge
+  port registers; the comment is in a flow input of the partition and was left unchanged.
+- The scan registers are timed, checked by the floorplan check and shifted by the scan check, but the bench does
+  not observe `scan_out`: in RTL the partitions' chains do not exist, so `scan_out[15:0]` is always 0 there.
 
 ## RTL freeze
 
 The RTL is frozen at c88c7b5. The partition's outline is 1,632.48 x 956.34 um, from 54% utilization of its
 synthesized cells and banks, and the die is 3,664.80 x 2,452.68 um. A later RTL change needs a reason from a
-report, a review finding or a failing test.
+report, a review finding or a failing test. One change followed: the scan registers of `nlec_scan_stage`
+(0c5bc12), whose reason is the flat timing report of release-1.
 
 ## Layout of the repository
 
