@@ -12,8 +12,9 @@ the Bus table (section Table), which we do not repeat here.
 Figures that come from a build name the run that made them. The partition's figures come from run release-1
 (run record "Release 1.0 (release-1)"); the partition has not changed since, and run signoff-3 reused its
 databases. The top's figures come from run signoff-3 (run record "Scan registers beside the partitions
-(signoff-3)"), the first with the partition scan registers. The port budget table and the clock arrivals below
-are generated from the flat timing reports, so they follow each new run.
+(signoff-3)"), the first with the partition scan registers. Run release-2 (release 1.1) rebuilt both levels
+from a clean checkout and gave the same final files, so these figures stand for release 1.1. The port budget
+table and the clock arrivals below are generated from the flat timing reports, so they follow each new run.
 
 Outline and pins
 ----------------

@@ -259,6 +259,16 @@ the banks. The records beside this file give cause and fix.
      - 0
      - 0 (top, sign-off)
      - 363,404 (top)
+   * - release-2
+     - both
+     - daf56c7, clean checkout (release 1.1)
+     - GDS and sign-off, partition PASS, top PASS, every own check passed (flat timing included)
+     - +0.156 (top, sign-off)
+     - 0
+     - +0.088 (top, sign-off)
+     - 0
+     - 0 (both, sign-off)
+     - 363,404 (top)
 
 Records, by title:
 
@@ -279,3 +289,5 @@ Records, by title:
   pin trial (trial-scan).
 - "Scan registers beside the partitions (signoff-3)": the third attempt at the scan ports' budget, which closed
   flat timing.
+- "Release 1.1 (release-2)": the release run from a clean checkout, with the lock compared, the release bars and
+  the hand-off views.

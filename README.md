@@ -12,7 +12,15 @@ scorer promotes strong terms from the pool of 665. The design is four copies of 
 The routed top of run signoff-3: the four partitions, the strip with the score tables at its east end facing the
 channel between their rows, and the east column with the AHB slave and the fuse keep-out at its south end.
 
-## Releases and runs
+## Release 1.1
+
+Release 1.1 is commit daf56c7. Run release-2 (`make signoff` from a clean checkout of that commit, with an empty
+build folder, the lock folder beside it) gave SIGNOFF PASS for `nlec_port` and `nlec_top`, and every own check of
+`make signoff` passed, flat timing across the hierarchy in both modes included. `signoff run --release` passed on
+both levels' databases of that run (record "Release 1.1 (release-2)"). Every final database,
+netlist and GDS of release-2 is the same file as signoff-3's (top) and release-1's (partition).
+
+## Earlier releases and runs
 
 Release 1.0 is commit 1a6ac56. Run release-1 (`make signoff` from a clean checkout of that commit, with an empty
 build folder) gave SIGNOFF PASS for `nlec_port` and `nlec_top`, and `signoff run --release` passed on both
@@ -27,32 +35,32 @@ with the figures recorded again. Every own check passed, flat timing included.
 
 ## Targets and results
 
-Figures of the partition come from run release-1, those of the top and of the flat design from run signoff-3,
-unless the run column names another.
+All figures come from run release-2 unless the run column names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 7.5 ns at slow with 5% OCV, both modes | setup +0.005 ns, hold +0.068 ns at slow and +0.041 ns at fast (sign-off) | release-1 |
-| core clock, top | 7.5 ns at slow | setup +0.156 ns at slow, hold +0.293 ns at slow and +0.088 ns at fast (sign-off) | signoff-3 |
-| flat timing across the hierarchy | both modes closed | setup +0.005 ns at slow, hold +0.068 ns at slow and +0.041 ns at fast, shift met; every partition port within its budget | signoff-3 |
+| core clock, partition | 7.5 ns at slow with 5% OCV, both modes | setup +0.005 ns, hold +0.068 ns at slow and +0.041 ns at fast (sign-off) | release-2 |
+| core clock, top | 7.5 ns at slow | setup +0.156 ns at slow, hold +0.293 ns at slow and +0.088 ns at fast (sign-off) | release-2 |
+| flat timing across the hierarchy | both modes closed | setup +0.005 ns at slow, hold +0.068 ns at slow and +0.041 ns at fast, shift met; every partition port within its budget | release-2 |
 | replica interval | 16 cycles | 16 | bench workload, CI |
-| latency, transmit to replica | 36 cycles or fewer, equal on every port | 30, spread 0 on RTL and on both levels' final netlists | bench workload; check-gates-top in signoff-3 |
-| partition size | about 19,000 cells (ceiling 38,000) | 29,734 cells, 3,246 flops, 3 banks (three lanes) | release-1 |
-| top size | about 11,000 cells of its own (ceiling 22,000) | 14,662 logic cells, 15,824 with buffers and ties | signoff-3 |
-| partition utilization | 54% | 56.3% routed | release-1 |
-| plain channels | 40 um or less | 39.84 um | signoff-3 |
-| fuse keep-out | no cell, SRAM, signal wire or via | none found by the floorplan check on the routed top | signoff-3 |
-| TopMetal2 spacing (TM2.bR) | 5 um between lines wider than 5 um | 10.000 um at the closest, no violation (own check on the top's GDS) | signoff-3 |
-| bus table | stations, layers and feedthroughs as stated | 336 items passed on the routed top | signoff-3 |
-| DRC and LVS | clean | no DRC marker, LVS clean, at both levels | release-1 (partition), signoff-3 (top) |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.036% at 31.8 mW; top 0.052% at 149.7 mW | release-1 (partition), signoff-3 (top) |
-| coverage | 90% of lines and branches | partition 99.1% and 97.6%, top 99.4% and 98.5% | release-1 (partition), signoff-3 (top) |
-| mutants | 26 of 30, 14 of 20 | partition 30 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | release-1 (partition), signoff-3 (top) |
+| latency, transmit to replica | 36 cycles or fewer, equal on every port | 30, spread 0 on RTL and on both levels' final netlists | bench workload; check-gates-top in release-2 |
+| partition size | about 19,000 cells (ceiling 38,000) | 29,734 cells, 3,246 flops, 3 banks (three lanes) | release-2 |
+| top size | about 11,000 cells of its own (ceiling 22,000) | 14,662 logic cells, 15,824 with buffers and ties | release-2 |
+| partition utilization | 54% | 56.3% routed | release-2 |
+| plain channels | 40 um or less | 39.84 um | release-2 |
+| fuse keep-out | no cell, SRAM, signal wire or via | none found by the floorplan check on the routed top | release-2 |
+| TopMetal2 spacing (TM2.bR) | 5 um between lines wider than 5 um | 10.000 um at the closest, no violation (own check on the top's GDS) | release-2 |
+| bus table | stations, layers and feedthroughs as stated | 336 items passed on the routed top | release-2 |
+| DRC and LVS | clean | no DRC marker, LVS clean, at both levels | release-2 |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.036% at 31.8 mW; top 0.052% at 149.7 mW | release-2 |
+| coverage | 90% of lines and branches | partition 99.1% and 97.6%, top 99.4% and 98.5% | release-2 |
+| mutants | 26 of 30, 14 of 20 | partition 30 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | release-2 |
 
 ## What is signed off and what is open
 
 Both levels are signed off by the sign-off command at every target, and the project's flat timing across the
-hierarchy closes in both modes at both corners with every partition port within its budget (signoff-3). No
+hierarchy closes in both modes at both corners with every partition port within its budget (signoff-3, and
+again in release-2). No
 item is pending. The scan ports' budget took three attempts: a larger top share (the partition's flow then
 failed), the scan pins over the channel (not routed clean), and the scan registers beside the partitions, which
 closed it.
