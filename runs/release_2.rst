@@ -4,7 +4,7 @@ Release 1.1 (release-2)
 ``make signoff`` ran in a fresh clone of daf56c7 with an empty build folder, from 05:24:56 to 07:15:08 UTC on
 26 December, on the committed thread counts (four flow threads, eight routing threads). Nothing was pulled into
 the checkout during the run. The clone had the project's lock folder beside it, so the ``lock`` check compared
-signoff/*.limits.toml with it at both levels and passed. That commit holds the scan registers beside the
+``signoff/*.limits.toml`` with it at both levels and passed. That commit holds the scan registers beside the
 partitions (0c5bc12, record "Scan registers beside the partitions (signoff-3)") and the top's sign-off figures
 recorded from signoff-3.
 
