@@ -43,7 +43,7 @@ set_output_delay {*}$outside -max $top_share $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # Reset and scan
-# The top drives rst_n from its own reset synchronizer and the scan pins from its port registers.
+# The top drives rst_n from its own reset synchronizer and the scan pins from its scan registers (nlec_scan_stage).
 set inputs [get_ports {rst_n scan_en scan_mode scan_in[*]}]
 set_input_delay {*}$outside -max $top_share $inputs
 set_input_delay {*}$outside -min 0 $inputs

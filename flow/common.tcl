@@ -144,6 +144,24 @@ proc write_stage {directory name} {
     write_sdc $directory/$name.sdc
 }
 
+# TIMING VIEWS
+# A view's constraints leave out the input drivers, because write_timing_model would count the clock port's driver
+# into every arc. The scan enables stay free, so that the view holds the shift arcs too.
+proc read_view_sdc {sdc view_sdc} {
+    set sdc_file [open $sdc]
+    set text "set ::flow_scan_enable_free 1\n"
+    foreach line [split [read $sdc_file] \n] {
+        if {![string match set_driving_cell* $line]} {
+            append text $line \n
+        }
+    }
+    close $sdc_file
+    set sdc_file [open $view_sdc w]
+    puts -nonewline $sdc_file $text
+    close $sdc_file
+    read_sdc_strict $view_sdc
+}
+
 # CORNER REPORTS
 # Worst and total slack of setup and hold at each loaded corner, in the session's parasitics.
 proc corner_slack {corners} {

@@ -1,7 +1,10 @@
 BUS := build/bus
 FLAT := build/flat
+FLAT_KIT := $(FLAT)/kit
 FLAT_CORNERS := slow fast
 FLAT_MODES := func shift
+# Sessions side by side: each extraction uses THREADS threads, each timing session one.
+FLAT_JOBS ?= 2
 BUS_TABLE ?= flow/bus/buses.csv
 OPENROAD ?= openroad
 THREADS ?= 4
@@ -43,13 +46,16 @@ test-check-bus-table:
 
 # FLAT TIMING
 # Both levels' final netlists, linked, with each level's parasitics at each corner. Until the top is routed, the
-# placed top stands in without parasitics or clock tree, and the run fails on its unannotated nets.
+# placed top stands in without parasitics or clock tree, and the run fails on its unannotated nets. Every run is
+# made twice, with sign-off's Liberty views and with the kit's current ones that the flow reads, and each set
+# must close.
 FLAT_ROUTED := $(if $(wildcard $(TOP)/6_final.odb),1,0)
 FLAT_TOP_NETLIST := $(if $(filter 1,$(FLAT_ROUTED)),$(TOP)/6_final.v,$(FLAT)/nlec_top_5_place.v)
 FLAT_PORT_NETLIST := $(PORT)/6_final.v
 flat_top_spef = $(if $(filter 1,$(FLAT_ROUTED)),$(FLAT)/spef/nlec_top_$(1).spef)
 flat_port_spef = $(firstword $(wildcard $(PORT)/6_final_$(1).spef) $(FLAT)/spef/nlec_port_$(1).spef)
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+FLAT_REPORTS := $(FLAT_RUNS:%=$(FLAT)/%.txt) $(FLAT_RUNS:%=$(FLAT_KIT)/%.txt)
 
 $(FLAT)/nlec_top_5_place.v: $(TOP)/5_place.odb flow/flat/netlist.tcl
 	@mkdir -p $(FLAT)/logs
@@ -69,33 +75,37 @@ $(FLAT)/nlec_port.%.budget.sdc: constraints/nlec_port.%.sdc $(FLAT_PORT_NETLIST)
 	env MODE=$* PORT_NETLIST=$(FLAT_PORT_NETLIST) OUT=$@ sta -no_init -exit flow/flat/budgets.tcl \
 	    > $(FLAT)/logs/budgets_$*.log 2>&1
 
-# $(call flat_session,MODE,CORNER,REPORT,PORT_SPEF,TOP_SPEF) times the flat design in one sta session.
+# $(call flat_session,MODE,CORNER,REPORT,PORT_SPEF,TOP_SPEF[,VIEWS]) times the flat design in one sta session.
 flat_session = env MODE=$(1) CORNER=$(2) OUT=$(3) TOP_NETLIST=$(FLAT_TOP_NETLIST) PORT_NETLIST=$(FLAT_PORT_NETLIST) \
     PORT_SPEF=$(4) $(if $(5),TOP_SPEF=$(5)) PORT_BUDGETS=$(FLAT)/nlec_port.$(1).budget.sdc TOP_TREE=$(FLAT_ROUTED) \
-    sta -no_init -exit flow/flat/flat.tcl
+    $(if $(6),VIEWS=$(6)) sta -no_init -exit flow/flat/flat.tcl
 
-# One session for each mode and corner. The status file keeps the session's exit code for the verdict.
+# One session for each mode, corner and view set, with its report and log in the set's folder. The status file
+# keeps the session's exit code for the verdict.
 define flat_run
-$(FLAT)/$(1)_$(2).txt: $(FLAT_TOP_NETLIST) $(FLAT_PORT_NETLIST) $(FLAT)/nlec_port.$(1).budget.sdc \
+$(3)/$(1)_$(2).txt: $(FLAT_TOP_NETLIST) $(FLAT_PORT_NETLIST) $(FLAT)/nlec_port.$(1).budget.sdc \
         $(call flat_port_spef,$(2)) $(call flat_top_spef,$(2)) constraints/nlec_top.$(1).sdc flow/flat/flat.tcl
-	@mkdir -p $(FLAT)/logs
-	$(call flat_session,$(1),$(2),$$@,$(call flat_port_spef,$(2)),$(call flat_top_spef,$(2))) \
-	    > $(FLAT)/logs/$(1)_$(2).log 2>&1; echo $$$$? > $(FLAT)/$(1)_$(2).status
+	@mkdir -p $(3)/logs
+	$(call flat_session,$(1),$(2),$$@,$(call flat_port_spef,$(2)),$(call flat_top_spef,$(2)),$(4)) \
+	    > $(3)/logs/$(1)_$(2).log 2>&1; echo $$$$? > $(3)/$(1)_$(2).status
 endef
-$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner)))))
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+    $(eval $(call flat_run,$(mode),$(corner),$(FLAT),signoff))\
+    $(eval $(call flat_run,$(mode),$(corner),$(FLAT_KIT),kit))))
 
 flat-timing:
 	@test -f $(FLAT_PORT_NETLIST) || { echo "no partition netlist $(FLAT_PORT_NETLIST)"; exit 1; }
 	@test -f $(TOP)/5_place.odb || { echo "no top database"; exit 1; }
-	@$(FLAT_MAKE) flat-runs; status=$$?; \
-	for run in $(FLAT_RUNS); do test -f $(FLAT)/$$run.txt || { echo "flat $$run did not run"; exit 1; }; done; \
+	@$(FLAT_MAKE) -j $(FLAT_JOBS) flat-runs; status=$$?; \
+	for report in $(FLAT_REPORTS); do test -f $$report || { echo "flat $$report did not run"; exit 1; }; done; \
 	exit $$status
 
-flat-runs: $(FLAT_RUNS:%=$(FLAT)/%.txt)
+flat-runs: $(FLAT_REPORTS)
 	@cat $(FLAT_RUNS:%=$(FLAT)/%.txt) > $(FLAT)/flat_timing.txt
-	@grep -h "^flat \|_ns \|^MISS" $(FLAT_RUNS:%=$(FLAT)/%.txt)
+	@cat $(FLAT_RUNS:%=$(FLAT_KIT)/%.txt) > $(FLAT_KIT)/flat_timing.txt
+	@grep -h "^flat \|_ns \|^MISS" $(FLAT_REPORTS)
 	@test $(FLAT_ROUTED) = 1 || { echo "flat timing ran on the placed top without its parasitics: not a result"; exit 1; }
-	@for run in $(FLAT_RUNS); do test "$$(cat $(FLAT)/$$run.status)" = 0 || exit 1; done
+	@for report in $(FLAT_REPORTS); do test "$$(cat $${report%.txt}.status)" = 0 || exit 1; done
 
 # Two sessions with parasitics left out must fail on the drivers without them: the partition's SPEF without one
 # internal net, which leaves its driver bare in each of the four copies, and a session without the top's SPEF.

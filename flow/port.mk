@@ -85,7 +85,8 @@ $(PORT)/5_2_drt.odb: $(PORT)/5_2_drt.stamp | $(PORT)/5_1_grt.odb
 
 # The database, DEF and netlist come from OpenROAD, the GDS from KLayout.
 $(PORT)/6_final.stamp: $(PORT)/5_2_drt.stamp FORCE
-	$(call stamp,$< $(PORT_COMMON) $(PORT_SDC) $(PORT_FLOW)/final.tcl $(PORT_FLOW)/gds.py,$(PORT_SETTINGS))
+	$(call stamp,$< $(PORT_COMMON) $(PORT_SDC) $(PORT_FLOW)/final.tcl flow/kit_timing.tcl \
+	    $(PORT_FLOW)/gds.py,$(PORT_SETTINGS))
 $(PORT)/6_final.odb: $(PORT)/6_final.stamp | $(PORT)/5_2_drt.odb
 	$(call port_run,6_final,$(port_openroad) $(PORT_FLOW)/final.tcl)
 $(PORT)/6_final.gds: $(PORT)/6_final.odb

@@ -100,7 +100,7 @@ $(TOP)/6_4_eco.odb: $(TOP)/6_4_eco.stamp | $(TOP)/6_3_drt.odb
 # The database, DEF and netlist come from OpenROAD. The GDS comes from KLayout, with the partition's GDS merged
 # into its four instances.
 $(TOP)/6_final.stamp: $(TOP)/6_4_eco.stamp FORCE
-	$(call stamp,$< $(TOP_COMMON) $(TOP_SDC) $(TOP_FLOW)/final.tcl,$(TOP_SETTINGS))
+	$(call stamp,$< $(TOP_COMMON) $(TOP_SDC) $(TOP_FLOW)/final.tcl flow/kit_timing.tcl,$(TOP_SETTINGS))
 $(TOP)/6_final.odb: $(TOP)/6_final.stamp | $(TOP)/6_4_eco.odb
 	$(call top_run,6_final,$(top_openroad) $(TOP_FLOW)/final.tcl)
 

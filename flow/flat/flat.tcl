@@ -69,15 +69,24 @@ proc spef_design {file} {
 
 # LIBRARIES
 # Sign-off times both levels with the flow platform's Liberty views where the platform has them, and the kit's
-# own views elsewhere. The flat run reads the same, so that it differs from the two sign-offs only by the
-# hierarchy. The flow itself reads the kit's standard-cell views, a later revision that is about 2% slower.
+# own views elsewhere. The flat run reads the same by default, so that it differs from the two sign-offs only by
+# the hierarchy. The flow itself reads the kit's standard-cell views, a later revision that is about 2% slower,
+# and VIEWS=kit times the flat design with those.
+set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "signoff"}]
+if {$views ni {signoff kit}} {
+    note "MISS: VIEWS is $views, not signoff or kit"
+    exit 1
+}
 proc signoff_lib {file} {
     set copy $::platform_dir/lib/[file tail $file]
     return [expr {[file exists $copy] ? $copy : $file}]
 }
-set libraries [list [signoff_lib [stdcell_lib $corner]]]
+set libraries [list [stdcell_lib $corner]]
 foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
-    lappend libraries [signoff_lib [macro_lib $macro $corner]]
+    lappend libraries [macro_lib $macro $corner]
+}
+if {$views eq "signoff"} {
+    set libraries [lmap library $libraries {signoff_lib $library}]
 }
 foreach library $libraries {
     read_liberty $library
@@ -127,7 +136,7 @@ foreach line [split $messages \n] {
     }
 }
 
-note "flat timing, mode $mode, corner $corner"
+note "flat timing, mode $mode, corner $corner[expr {$views eq "kit" ? ", kit views" : ""}]"
 note "top netlist      $::env(TOP_NETLIST)"
 note "top parasitics   [expr {$top_spef eq "" ? "none" : $top_spef}]"
 note "port netlist     $::env(PORT_NETLIST)"
@@ -407,6 +416,6 @@ note ""
 foreach text $problems {
     note "MISS: $text"
 }
-note "flat $mode $corner: [llength $problems] misses"
+note "flat $mode $corner[expr {$views eq "kit" ? " kit" : ""}]: [llength $problems] misses"
 close $report
 exit [expr {[llength $problems] ? 1 : 0}]

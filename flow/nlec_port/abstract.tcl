@@ -14,20 +14,7 @@ read_corner_libs $corner $port_macros
 read_db $build_dir/$stage.odb
 
 # CONSTRAINTS
-# The view leaves out the input drivers, because write_timing_model would count the clock port's driver into
-# every arc. scan_en stays free, so that the view holds the shift arcs too.
-set sdc_file [open $func_sdc]
-set view_sdc "set ::flow_scan_enable_free 1\n"
-foreach line [split [read $sdc_file] \n] {
-    if {![string match set_driving_cell* $line]} {
-        append view_sdc $line \n
-    }
-}
-close $sdc_file
-set sdc_file [open $abstract_dir/nlec_port_$corner.sdc w]
-puts -nonewline $sdc_file $view_sdc
-close $sdc_file
-read_sdc_strict $abstract_dir/nlec_port_$corner.sdc
+read_view_sdc $func_sdc $abstract_dir/nlec_port_$corner.sdc
 kit_parasitics
 if {[file exists $build_dir/${stage}_$corner.spef]} {
     read_spef $build_dir/${stage}_$corner.spef

@@ -16,3 +16,11 @@ puts $summary [corner_slack {slow fast}]
 close $summary
 puts [exec cat $prefix.txt]
 stage_reports $prefix clock
+
+# KIT VIEWS
+source flow/kit_timing.tcl
+set kit_views {}
+foreach corner {slow fast} {
+    dict set kit_views $corner [list [stdcell_lib $corner] [macro_lib $bank_macro $corner]]
+}
+kit_report $kit_views

@@ -58,7 +58,10 @@ set sync_first_stage {\.(stage1(\\?\[[0-9]+\\?\])?|stage\\?\[0\\?\]|stage)_reg$}
 
 # PLACEMENT
 set place_density 0.60
-set setup_margin 0.0
+# Setup repair aims 0.3 ns above zero. The final database, extracted with the slow corner's 1.12 capacitance
+# scaling, read 0.31 ns worse than the same database on nominal parasitics, and repair to zero left the
+# partition 0.155 ns short on the kit's views (release-2).
+set setup_margin 0.30
 # Electrical repair at placement and global route stays 20% inside every slew limit. The banks' inputs allow
 # 0.595 ns at the slow corner, and one 290 um net to B_DIN doubled its capacitance from global to detailed route.
 set slew_margin 20

@@ -42,3 +42,12 @@ foreach corner {slow fast} {
 close $summary
 puts [exec cat $prefix.txt]
 stage_reports $prefix clock
+
+# KIT VIEWS
+# The partitions are timed with the views of their abstract, as everywhere in the top's flow.
+source flow/kit_timing.tcl
+set kit_views {}
+foreach corner {slow fast} {
+    dict set kit_views $corner [list [stdcell_lib $corner] [macro_lib $score_macro $corner] [partition_lib $corner]]
+}
+kit_report $kit_views

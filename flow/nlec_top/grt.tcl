@@ -93,16 +93,21 @@ estimate_parasitics -global_routing
 puts "global route, before repair:\n[corner_slack {slow fast}]"
 
 # INCREMENTAL REPAIR
-# Timing is repaired on the global route's parasitics, and the nets that changed are routed again.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-supply_connections
-join_regions
-detailed_placement
-global_route -end_incremental {*}$overflow_options -congestion_report_file $report_dir/6_2_grt_congestion_repair.rpt
-estimate_parasitics -global_routing
+# Timing is repaired on the global route's parasitics, and the nets that changed are routed again. A second round
+# repairs on the rerouted nets, because legalization and the new routes take back part of the first round's gain.
+foreach round {1 2} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin
+    supply_connections
+    join_regions
+    detailed_placement
+    global_route -end_incremental {*}$overflow_options \
+        -congestion_report_file $report_dir/6_2_grt_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    puts "global route, repair round $round:\n[corner_slack {slow fast}]"
+}
 
 # ANTENNAS
 repair_antennas $antenna_cell -iterations $antenna_iterations
