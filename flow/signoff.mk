@@ -7,7 +7,7 @@ SIGNOFF_SUMMARY := $(SIGNOFF_DIR)/summary.txt
 SIGNOFF_CHECKS := check-port check-top-final check-scan-port check-scan-top check-xreset check-gates-top check-tm2 \
                   check-bus-table flat-timing test-check-port test-check-top test-check-scan test-check-xreset \
                   test-check-gates test-check-tm2 test-check-bus-table test-check-top-final \
-                  test-flat-timing
+                  test-flat-timing test-check-eco-top
 
 .PHONY: signoff signoff-port signoff-top signoff-port-build signoff-top-build signoff-checks
 
@@ -33,6 +33,7 @@ signoff:
 	{ $(call signoff_step,signoff-top); } & top_job=$$!; \
 	for check in $(SIGNOFF_CHECKS); do { $(call signoff_step,$$check); } || status=1; done; \
 	wait $$top_job || status=1; \
+	{ $(call signoff_step,check-eco-top); } || status=1; \
 	echo "finished $$(date -u +%FT%TZ)" >> $(SIGNOFF_SUMMARY); \
 	cat $(SIGNOFF_SUMMARY); \
 	exit $$status

@@ -18,7 +18,8 @@ TOP_ABSTRACT_STUB = $(if $(wildcard $(PORT_ABSTRACT_DIR)/nlec_port.lef),,$(TOP_A
 TOP_ENV = env PORT_ABSTRACT=$(TOP_ABSTRACT)
 
 .PHONY: top top-synth top-floorplan top-scan top-pdn top-place top-cts top-route top-final top-report \
-        top-report-final check-top check-top-final test-check-top test-check-top-final clean-top
+        top-report-final check-top check-top-final test-check-top test-check-top-final check-eco-top \
+        test-check-eco-top clean-top
 
 top: $(TOP)/5_place.odb top-report check-top
 top-synth: $(TOP)/1_synth.v
@@ -178,6 +179,28 @@ test-check-top-final: $(TOP)/6_final.odb
 	@grep -h "MISS" $(TOP)/tests/check_bad_final.log
 	@grep -q "routed through the fuse keep-out" $(TOP)/tests/check_bad_final.log
 	@echo "check_floorplan_top fails on the bad routed top, as it must"
+
+# ECO AGREEMENT
+# The ECO stage's own figures against a fresh session on its database, then a fresh session on sign-off's views
+# against sign-off's setup figure, once the top is signed off.
+check-eco-top: $(TOP)/6_final.odb
+	$(call top_run,check_eco_stage,env VIEWS=stage $(top_openroad) $(TOP_FLOW)/eco_compare.tcl)
+	@test -f build/signoff/nlec_top/report.json || { echo "no sign-off report of the top"; exit 1; }
+	$(call top_run,check_eco_signoff,env VIEWS=signoff $(top_openroad) $(TOP_FLOW)/eco_compare.tcl)
+	@grep -h "^PASS\|^MISS" $(TOP)/logs/check_eco_stage.log $(TOP)/logs/check_eco_signoff.log
+
+# The comparison must fail on a copy of the stage's report whose slow setup figure is 0.5 ns lower.
+test-check-eco-top: $(TOP)/6_4_eco.odb
+	@mkdir -p $(TOP)/tests
+	awk '/after repair/ { after = 1 } after && $$1 == "setup_wns_slow_ns" { printf "%-22s %.3f\n", $$1, $$2 - 0.5; next } \
+	    { print }' $(TOP)/reports/6_4_eco.txt > $(TOP)/tests/bad_eco.txt
+	@if env VIEWS=stage REPORT=$(TOP)/tests/bad_eco.txt $(top_openroad) $(TOP_FLOW)/eco_compare.tcl \
+	        > $(TOP)/tests/check_bad_eco.log 2>&1; then \
+	    echo "eco_compare passed a stage report 0.5 ns off"; exit 1; \
+	fi
+	@grep -h "^MISS" $(TOP)/tests/check_bad_eco.log
+	@grep -q "^MISS  setup_wns_slow_ns" $(TOP)/tests/check_bad_eco.log
+	@echo "eco_compare fails on the altered stage report, as it must"
 
 clean-top:
 	rm -rf $(TOP)/*.stamp $(TOP)/*.odb $(TOP)/*.sdc $(TOP)/*.v $(TOP)/*.def $(TOP)/*.gds $(TOP)/*.spef $(TOP)/logs \

@@ -11,12 +11,17 @@ set block [ord::get_db_block]
 # capacitance and the fast corner with 0.88 times. With the nominal SPEF the flow read setup 0.12 ns better than
 # sign-off on the same routed top (top-route-10: +0.033 ns against -0.088 ns), so this stage reads one SPEF a corner,
 # scaled alike.
+# adjust_rc scales by the ratio of its factor to the one it applied last, and a new extraction keeps that last
+# factor. So the factor is set back to 1 after each extraction. Without it, the second extraction came out at 1.27
+# times nominal at slow and 1.0 at fast, and the stage reported -0.503 ns where a fresh session read +0.017 ns
+# (release-2).
 proc extract_corners {prefix} {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     foreach {corner factor} {slow 1.12 fast 0.88} {
         adjust_rc -cc_factor $factor -gndc_factor $factor
         write_spef ${prefix}_$corner.spef
     }
+    adjust_rc -cc_factor 1.0 -gndc_factor 1.0
     foreach corner {slow fast} {
         read_spef -corner $corner ${prefix}_$corner.spef
     }
@@ -120,9 +125,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     extract_corners $build_dir/6_4_eco_round
     puts "eco round $round, routed:\n[corner_slack {slow fast}]"
 }
-foreach corner {slow fast} {
-    file delete $build_dir/6_4_eco_before_$corner.spef $build_dir/6_4_eco_round_$corner.spef
-}
 
 # ANTENNAS
 # Only a round that routed again can need a repair, and it leaves the global route that repair_antennas reads.
@@ -136,6 +138,15 @@ while {$round > 1 && [check_antennas] && $antenna_round < $antenna_iterations} {
     incr antenna_round
 }
 check_antennas -report_file $report_dir/6_4_eco_antennas.txt
+
+# FINAL PARASITICS
+# The report times the database as written, with the antenna diodes and their wires.
+extract_corners $build_dir/6_4_eco_final
+foreach corner {slow fast} {
+    foreach prefix {before round final} {
+        file delete $build_dir/6_4_eco_${prefix}_$corner.spef
+    }
+}
 
 # REPORTS
 set markers 0
