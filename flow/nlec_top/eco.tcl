@@ -43,6 +43,7 @@ puts "routed, before repair:\n$before"
 # One round with a full route again took the routed top from -0.272 ns to -0.023 ns at slow (top-route-5).
 set eco_rounds 1
 set eco_setup_margin 0.05
+set eco_slew_margin 20
 proc cell_masters {} {
     set masters {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -76,8 +77,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set old_masters [cell_masters]
     global_route -start_incremental
     align_partition_clocks eco${round}_ {}
-    # The tables' read outputs drove up to 102 fF of routed wire against their 64 fF limit (signoff-1).
-    repair_design
+    # The tables' read outputs drove up to 102 fF of routed wire against their 64 fF limit (signoff-1). Slew is
+    # repaired 20% inside its limits, because the full reroute below lengthens some nets: a 480 um net to two
+    # tables' A_BM[44] pins read 0.623 ns against their 0.595 ns limit in sign-off after it (signoff-4).
+    repair_design -slew_margin $eco_slew_margin
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
         -skip_buffer_removal
     repair_timing -hold -hold_margin $hold_margin
