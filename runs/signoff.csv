@@ -2,31 +2,31 @@ name,figure,value
 nlec_port,bench_latency_cycles,30
 nlec_port,bench_latency_spread_cycles,0
 nlec_port,bench_replica_interval_cycles,16
-nlec_port,cell_area_um2,559178
+nlec_port,cell_area_um2,563126
 nlec_port,core_area_um2,1.50536e+06
 nlec_port,die_area_um2,1.56121e+06
 nlec_port,excepted_endpoints,0
 nlec_port,exceptions,3
-nlec_port,hold_slack_ns,0.040506
+nlec_port,hold_slack_ns,0.037603
 nlec_port,period_ns,7.5
-nlec_port,power_mw,31.7822
-nlec_port,setup_slack_ns,0.004961
+nlec_port,power_mw,31.8434
+nlec_port,setup_slack_ns,0.241631
 nlec_port,synth_cells,37902
 nlec_port,timed_endpoints,16654
-nlec_port,wire_length_um,1.80783e+06
+nlec_port,wire_length_um,1.81099e+06
 nlec_top,bench_latency_cycles,30
 nlec_top,bench_latency_spread_cycles,0
 nlec_top,bench_replica_interval_cycles,16
-nlec_top,cell_area_um2,363404
+nlec_top,cell_area_um2,367089
 nlec_top,core_area_um2,8.85844e+06
 nlec_top,die_area_um2,8.98858e+06
 nlec_top,excepted_endpoints,358
 nlec_top,exceptions,12
-nlec_top,hold_slack_ns,0.088482
+nlec_top,hold_slack_ns,0.084004
 nlec_top,max_delays_ns,77.5
 nlec_top,period_ns,7.5
-nlec_top,power_mw,149.722
-nlec_top,setup_slack_ns,0.155686
+nlec_top,power_mw,150.1
+nlec_top,setup_slack_ns,0.524229
 nlec_top,synth_cells,15824
 nlec_top,timed_endpoints,10636
-nlec_top,wire_length_um,2.26712e+06
+nlec_top,wire_length_um,2.27243e+06
