@@ -138,7 +138,6 @@ set table_clock_buffer sg13g2_buf_16
 set table_clock_leaf_delay 0.15
 # Buffers ahead of the early partitions' clock pins, each about 0.1 ns at the slow corner.
 set partition_clock_buffer sg13g2_buf_8
-set partition_clock_step 0.06
 set partition_clock_buffers 12
 # Clock gates and table leaves are moved to tree buffers no further than this.
 set clock_reach 600.0
@@ -288,7 +287,9 @@ proc legalize_diodes {} {
 # A partition's port budgets count from the mean clock arrival at its registers, and the top's from the mean at the
 # top's registers, so the two means must agree. The partition's abstract gives its registers' mean arrival after its
 # clock pin for each corner. Each pin's target is the top's mean less that insertion at the slow corner, and buffers
-# ahead of an early pin bring it within a step of the target. A pin can only be made later. Routed, the pins came
+# ahead of an early pin bring it to the target or up to one buffer after it. A pin can only be made later. A pin left
+# 0.02 ns early took the top's whole hold share on u_port0's answer outputs, which read -0.010 ns in flat timing
+# (signoff-4), while its inputs kept at least 0.105 ns. Routed, the pins came
 # 0.3 to 0.5 ns earlier than the tree's estimate, and the partitions' registers up to 0.63 ns ahead of the top's
 # (flat timing of signoff-1), so the ECO stage aligns them again on the extracted wires.
 proc partition_insertion {corner} {
@@ -319,8 +320,7 @@ proc align_partition_clocks {tag update} {
         set pin_box [[[$block findInst $name] findITerm clk] getBBox]
         set location [list [ord::dbu_to_microns [$pin_box xCenter]] [ord::dbu_to_microns [$pin_box yCenter]]]
         set step 0
-        while {[get_property [get_pins $name/clk] arrival_max_rise] < $target - $::partition_clock_step
-                && $step < $::partition_clock_buffers} {
+        while {[get_property [get_pins $name/clk] arrival_max_rise] < $target && $step < $::partition_clock_buffers} {
             incr step
             insert_buffer -load_pins [get_pins $name/clk] -buffer_cell $::partition_clock_buffer -location $location \
                 -buffer_name ${name}_clock_$tag$step -net_name ${name}_clock_$tag$step
