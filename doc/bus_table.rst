@@ -153,8 +153,10 @@ Flat timing
 
 ``make flat-timing`` links the top's final netlist with the partition's final netlist in all four instances and
 times the whole design in OpenSTA, in ``func`` and ``shift`` at the slow and fast corners, with the top's SDC of
-each mode and its 5% derates. Setup is judged at the slow corner and hold at both. The run reads the Liberty
-views that sign-off reads, which are the flow platform's where it has them. Each level's parasitics are read for
+each mode and its 5% derates. Setup is judged at the slow corner and hold at both. Every run is made with two
+sets of Liberty views, and both must close: the views that sign-off reads, which are the flow platform's where it
+has them (reports in ``build/flat``), and the kit's current standard-cell views that the flow reads, about 2%
+slower (``build/flat/kit``). Each level's parasitics are read for
 each corner, the top's first and the partition's with ``read_spef -path u_portN``. The partition's SPEF is the
 one its flow writes for the corner. The top's is extracted from its final database by ``flow/flat/extract.tcl``,
 with the platform's rules scaled by 1.12 at slow and 0.88 at fast, as in the partition's own extraction. The

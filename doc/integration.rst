@@ -337,9 +337,8 @@ Notes on the table:
 - The partition scan pins are driven by and drive the top's scan registers beside them, so they use at most
   0.904 ns (inputs) and 1.689 ns (outputs) of the 4.5 ns share in ``func``. Without those registers (run
   release-1) the wire from the north pins had taken up to 5.519 ns, 1.019 ns over the share.
-- Flat timing reads the Liberty views that sign-off reads. With the kit's own standard-cell views, which the flow
-  reads and which are about 2% slower, one clock-gate enable inside each partition reads 0.15 ns short (run
-  record "Release 1.0 (release-1)", section Flat timing).
+- Flat timing runs twice, on the Liberty views that sign-off reads and on the kit's current standard-cell views,
+  which the flow reads and which are about 2% slower. The table comes from the first set, and both sets must close.
 
 Estimates
 ---------

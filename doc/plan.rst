@@ -188,6 +188,11 @@ Timing budgets
 - West edge. The 3.4 ns input and output delays leave 3.9 ns (7.5 - 3.4 - 0.22) between a pin and its register.
 - AHB. 8 ns each way leave 11.4 ns of the 20 ns fabric period after the 0.6 ns uncertainty.
 - Flat timing with extracted parasitics across both levels must agree with these budgets.
+- Library margin. The flow times with the kit's current standard-cell views, about 2% slower than the revision
+  that sign-off reads. A final database extracted with the slow corner's 1.12 capacitance scaling reads about
+  0.3 ns worse than the flow's own parasitics did, so both levels repair setup to 0.3 ns above zero after the
+  clock tree and at global route (the partition at placement too), in two rounds at global route. The aim is
+  setup of at least 0 on the kit's views and at least +0.150 ns (2% of the period) in sign-off.
 
 Floorplan
 ---------

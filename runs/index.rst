@@ -269,6 +269,36 @@ the banks. The records beside this file give cause and fix.
      - 0
      - 0 (both, sign-off)
      - 363,404 (top)
+   * - kit-1
+     - both
+     - release-2's final databases, timed on the kit's views by the final stage's new report
+     - report only
+     - -0.155 (partition), +0.017 (top)
+     - -0.429 (partition)
+     - +0.022 (partition), +0.048 (top)
+     - 
+     - 
+     - 
+   * - port-margin-1
+     - nlec_port
+     - babc77c with the 0.3 ns repair margin and one repair round at global route
+     - GDS, sign-off timing only
+     - +0.083 (kit's views), +0.246 (sign-off)
+     - 0
+     - +0.026 (kit's views)
+     - 0
+     - 0
+     - 
+   * - signoff-4
+     - both
+     - 25bff1e, clean checkout
+     - GDS and sign-off; partition PASS but for record, top FAIL on record and two slews; flat timing missed one hold budget
+     - +0.242 (partition), +0.524 (top), sign-off
+     - 0
+     - +0.038 (partition), +0.084 (top), sign-off
+     - 0
+     - 0 (both, sign-off)
+     - 563,126 (partition), 367,089 (top)
 
 Records, by title:
 
@@ -291,3 +321,5 @@ Records, by title:
   flat timing.
 - "Release 1.1 (release-2)": the release run from a clean checkout, with the lock compared, the release bars and
   the hand-off views.
+- "Setup margin on the kit's views (kit-1, signoff-4)": the kit's views at the final stage, the path classes before
+  and after, the repair margin, the ECO stage's slack and the three misses of signoff-4.

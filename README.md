@@ -67,18 +67,17 @@ closed it.
 
 Weaknesses found and left open:
 
-- The flow times with the kit's standard-cell Liberty (revision 0.1.4), while the sign-off command reads the flow
-  platform's copy (revision 0.1.3), which is about 2% faster. With the kit's views, the partition's worst path
-  (a clock-gate enable in `g_lane[1].u_list`) reads -0.15 ns where sign-off reads +0.005 ns. Flat timing now reads
-  the views that sign-off reads.
-- The ECO stage's own slack after its full reroute disagrees with a fresh session on the final database and with
-  sign-off: -0.226 ns against +0.183 ns in release-1, -0.503 ns against +0.233 ns (final stage) and +0.156 ns
-  (sign-off) in signoff-3. The cause is not found, and the stage's figure is not taken as a result.
+- Sign-off reads the flow platform's standard-cell Liberty (revision 0.1.3), and the flow the kit's current views
+  (revision 0.1.4), which are about 2% slower. The final stage of each level therefore times its database on the
+  kit's views as well (`reports/6_final_kit.txt`), and flat timing runs on both view sets.
+- Repairs in the ECO stage print that nets without estimated parasitics are judged by wire load models, so a net
+  that the repair creates is judged without its wire until the stage's next extraction.
+- The top's constraints pick the reference register of the port delays (the register at the mean clock arrival)
+  when they are read. The flow reads them before any parasitics and sign-off after, so the two pick different
+  registers (`u_regs/_912_` against `cfg_rdata[80]_reg` on release-2's top). The worst paths are
+  register to register and did not move; port paths may differ slightly between the two.
 - The drop along the top's TopMetal2 straps is outside the sign-off figure, and the integration notes give it as
   a hand estimate (0.29% when every strap is fed at both die edges).
-- The partition's func constraints say in a comment that the top drives the scan pins from its port registers.
-  The top now drives them from registers, but those are its scan registers (`nlec_scan_stage`), not the west-edge
-  port registers; the comment is in a flow input of the partition and was left unchanged.
 - The scan registers are timed, checked by the floorplan check and shifted by the scan check, but the bench does
   not observe `scan_out`: in RTL the partitions' chains do not exist, so `scan_out[15:0]` is always 0 there.
 
@@ -114,15 +113,16 @@ its Python module, Verilator, Icarus Verilog, Python 3, jq, and the IHP SG13G2 k
 |---|---|
 | `.ci/run` | the landing checks: model self-test and vectors, bench and mutants at both levels, the partition's flow to global placement, the top's placement, the early sign-off runs and the floorplan checks |
 | `make port` | the partition from synthesis to placement, with its reports and floorplan check |
-| `make port-final` | the partition through clock tree, routing and fill to `build/nlec_port/6_final.gds` |
+| `make port-final` | the partition through clock tree, routing and fill to `build/nlec_port/6_final.gds`, with its timing on the kit's views in `reports/6_final_kit.txt` |
 | `make checks` | the project's own checks: scan shift through every chain, four-state reset, the top's netlist run |
 | `make pictures` | the layout pictures in runs/images |
 | `signoff run signoff/nlec_port.toml` | the partition's sign-off (`nlec_top.toml` for the top) |
 | `make top` | the top from synthesis to placement, on the partition's abstract |
-| `make top-final` | the top through clock tree, routing, the routed repair and fill to `build/nlec_top/6_final.gds` |
+| `make top-final` | the top through clock tree, routing, the routed repair and fill to `build/nlec_top/6_final.gds`, with its timing on the kit's views in `reports/6_final_kit.txt` |
 | `make signoff` | both levels rebuilt to GDS, `signoff run` on each, and the project's own checks, with a summary in `build/signoff/summary.txt` |
 | `make port-abstract` | the partition's LEF and one Liberty view per corner |
 | `make handoff` | both levels' hand-off views from the final files (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) in `build/handoff`, with a README that marks estimates |
+| `make check-eco-top` | the ECO stage's figures against a fresh session on its database, and a fresh session on sign-off's views against the top's sign-off |
 | `make port-budget-table RUN=NAME` | the integration notes' port budget table from the flat timing reports of a run |
 
 The test command is `.ci/run`.
