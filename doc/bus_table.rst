@@ -173,18 +173,19 @@ matches nothing or a missing file fails the run.
 Until the top is routed the run uses the placed top, without parasitics and with ideal clocks, and it always
 fails.
 
-In run signoff-3 every driver of the flat design had its parasitics, and the run passed with no miss in either
-mode at either corner: setup +0.005 ns at slow in ``func`` (inside each partition, at the clock-gate enable of
-``g_lane[1].u_list.g_entry[2].u_gate``, the partition's own worst path), hold +0.068 ns at slow and +0.041 ns at
-fast, and ``shift`` met. Every partition port is within its budget. The scan ports, now driven by and driving
-the top's scan registers beside each partition, use at most 0.904 ns (inputs) and 1.689 ns (outputs) of the 4.5
-ns share.
+In run release-3 every driver of the flat design had its parasitics. On sign-off's views the run passed with no
+miss in either mode at either corner: setup +0.242 ns at slow in ``func`` (inside each partition, the partition's
+own worst path), hold +0.066 ns at slow and +0.038 ns at fast, and ``shift`` met, with every partition port within
+its budget. The scan ports, driven by and driving the top's scan registers beside each partition, use at most
+0.876 ns (inputs) and 1.643 ns (outputs) of the 4.5 ns share. On the kit's views setup is +0.098 ns and hold
++0.051 ns at slow and +0.029 ns at fast, and one port misses its budget: ``u_port0``'s ``cfg_rdata[14]`` is 0.008 ns
+short of its 0 ns hold budget at fast in both modes (+0.009 ns on sign-off's views).
 
 Earlier runs failed here. In release-1, 22 scan ports of ``u_port0``, ``u_port1`` and ``u_port3`` were over
 their 4.5 ns setup budget by up to 1.019 ns, because the top did not register its scan pins and the wire from
 the north pins did not fit the 60% share. In signoff-2 the run also read the kit's standard-cell Liberty views,
-as the flow does, and the partition's clock-gate enable read -0.155 ns; flat timing now reads the views that
-sign-off reads.
+as the flow does, and the partition's clock-gate enable read -0.155 ns. In signoff-4, after the partition gained
+its setup margin, ``u_port0``'s ``cfg_rdata[14]`` read -0.010 ns against its hold budget on sign-off's views.
 
-The budget, use and margin of every partition port in run signoff-3 are tabulated in "Partition port budgets and
+The budget, use and margin of every partition port in run release-3 are tabulated in "Partition port budgets and
 the top's share in flat timing".

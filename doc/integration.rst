@@ -13,8 +13,10 @@ Figures that come from a build name the run that made them. The partition's figu
 (run record "Release 1.0 (release-1)"); the partition has not changed since, and run signoff-3 reused its
 databases. The top's figures come from run signoff-3 (run record "Scan registers beside the partitions
 (signoff-3)"), the first with the partition scan registers. Run release-2 (release 1.1) rebuilt both levels
-from a clean checkout and gave the same final files, so these figures stand for release 1.1. The port budget
-table and the clock arrivals below are generated from the flat timing reports, so they follow each new run.
+from a clean checkout and gave the same final files, so these figures stand for release 1.1. Release 1.2 (run
+release-3) repairs setup with more margin at both levels, which changes the final files, so a figure named from
+an earlier run is that run's and was not measured again unless the text names release-3. The port budget table
+and the clock arrivals below are generated from the flat timing reports of release-3.
 
 Outline and pins
 ----------------
@@ -335,8 +337,8 @@ Notes on the table:
   holds it with a tie cell beside each partition, so no path is timed through it. ``scan_en`` and ``scan_mode``
   are held constant in both modes.
 - The partition scan pins are driven by and drive the top's scan registers beside them, so they use at most
-  0.904 ns (inputs) and 1.689 ns (outputs) of the 4.5 ns share in ``func``. Without those registers (run
-  release-1) the wire from the north pins had taken up to 5.519 ns, 1.019 ns over the share.
+  0.876 ns (inputs) and 1.643 ns (outputs) of the 4.5 ns share in ``func`` (run release-3). Without those
+  registers (run release-1) the wire from the north pins had taken up to 5.519 ns, 1.019 ns over the share.
 - Flat timing runs twice, on the Liberty views that sign-off reads and on the kit's current standard-cell views,
   which the flow reads and which are about 2% slower. The table comes from the first set, and both sets must close.
 

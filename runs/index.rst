@@ -299,6 +299,16 @@ the banks. The records beside this file give cause and fix.
      - 0
      - 0 (both, sign-off)
      - 563,126 (partition), 367,089 (top)
+   * - release-3
+     - both
+     - 16b19b3, clean checkout (release 1.2)
+     - GDS and sign-off, partition PASS, top PASS, --release PASS at both levels; every own check passed but flat timing on the kit's views (one hold budget 0.008 ns short)
+     - +0.242 (partition), +0.456 (top), sign-off; +0.057 and +0.311 on the kit's views
+     - 0
+     - +0.038 (partition), +0.051 (top), sign-off
+     - 0
+     - 0 (both, sign-off)
+     - 563,126 (partition), 366,740 (top)
 
 Records, by title:
 
@@ -323,3 +333,5 @@ Records, by title:
   the hand-off views.
 - "Setup margin on the kit's views (kit-1, signoff-4)": the kit's views at the final stage, the path classes before
   and after, the repair margin, the ECO stage's slack and the three misses of signoff-4.
+- "Release 1.2 (release-3)": the release run from a clean checkout, the kit's view reports, the ECO comparison, the
+  one flat timing miss on the kit's views, the release bars and the hand-off views.
