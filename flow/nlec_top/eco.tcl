@@ -66,6 +66,136 @@ proc route_again {} {
     detailed_route -output_drc $::report_dir/6_4_eco_drc.rpt -droute_end_iter $::route_end_iteration -verbose 1
 }
 
+# PARTITION PORT HOLD BUDGETS
+# Each partition port has a hold budget of 0 ns in the partition's constraints, counted from the mean clock arrival at
+# its registers, and flat timing holds the top's share of every port path to it. Hold repair here sees only the
+# whole path, which kept 0.21 ns at fast, while the top's share of u_port0's answer outputs was 0.008 ns short of
+# the budget on the kit's views, since the top captures them in registers beside the pins and its clock reaches
+# them with the partition's (flat timing of release-3). So the top's share of each port is read here, by the formula
+# of flat timing, with the partition's registers at its clock pin's arrival plus its abstract's insertion, and a
+# port short of the flow's hold margin gets a delay cell on the top's side: ahead of an input pin, or ahead of the
+# top's loads of an output. On release-3's routed top this read -0.017 ns for cfg_rdata[14] at fast, where flat
+# timing read -0.008, and 0.033 ns at slow, where it read 0.078: the estimate errs on the safe side.
+# scan_en and scan_mode are held by case analysis in both of sign-off's modes, and left free only in the flow's
+# constraints, so their budgets are not judged. The hold uncertainty is the constraints' 0.05 ns.
+set port_hold_cell sg13g2_dlygate4sd1_1
+set hold_uncertainty 0.05
+set port_hold_steps 2
+set port_hold_untimed {scan_en scan_mode}
+
+# The earliest data arrival at a pin in one scene, since a path's own points carry no arrival.
+proc scene_min_arrival {pin scene} {
+    set vertex [lindex [$pin vertices] 0]
+    set found ""
+    foreach edge {rise fall} {
+        set paths [$vertex path_iterator $edge min]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ (\S+) } [$path tag] -> name] || $name ne $scene} continue
+            set time [sta::time_sta_ui [$path arrival]]
+            if {$found eq "" || $time < $found} {
+                set found $time
+            }
+        }
+        $paths finish
+    }
+    if {$found eq ""} {
+        error "no arrival at [sta::get_full_name $pin] in scene $scene"
+    }
+    return $found
+}
+
+# {{instance port corner} share}: the top's hold share of each timed partition port. An input's share is its
+# earliest arrival at the last pin outside the partition less the partition's mean; an output's is the mean plus the
+# hold uncertainty less the required time at the first pin outside.
+proc port_hold_shares {corners} {
+    set block [ord::get_db_block]
+    sta::worst_slack_cmd min
+    set shares {}
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $::partition} {
+            lappend names [$inst getName]
+        }
+    }
+    foreach name [lsort $names] {
+        set inst [$block findInst $name]
+        set clock_pin [lindex [[get_pins $name/clk] vertices] 0]
+        set pin_arrival [dict get [::clock_arrival::at_vertex $clock_pin rise 1] core_clk]
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            set port [$mterm getName]
+            if {$port eq "clk" || $port in $::port_hold_untimed || [$mterm getSigType] in {POWER GROUND}} continue
+            set pin [get_pins $name/$port]
+            foreach corner $corners {
+                set mean [expr {[sta::time_sta_ui [dict get $pin_arrival $corner]] + [partition_insertion $corner]}]
+                set ends [find_timing_paths -through $pin -path_delay min -scenes $corner -group_path_count 1]
+                if {![llength $ends]} continue
+                set end [lindex $ends 0]
+                set points [lreverse [[$end path] pins]]
+                set index [lsearch -exact [lmap point $points {sta::get_full_name $point}] $name/$port]
+                if {$index < 0} continue
+                set input [expr {[$mterm getIoType] eq "INPUT"}]
+                set index [expr {$input ? $index - 1 : $index + 1}]
+                if {$index < 0 || $index >= [llength $points]} continue
+                set arrival [scene_min_arrival [lindex $points $index] $corner]
+                if {$input} {
+                    set share [expr {$arrival - $mean}]
+                } else {
+                    set share [expr {$mean + $::hold_uncertainty - ($arrival - [sta::time_sta_ui [$end slack]])}]
+                }
+                dict set shares [list $name $port $corner] $share
+            }
+        }
+    }
+    return $shares
+}
+
+proc worst_port_hold_share {corner} {
+    set worst ""
+    dict for {key share} [port_hold_shares $corner] {
+        if {$worst eq "" || $share < [lindex $worst 1]} {
+            set worst [list [lrange $key 0 1] $share]
+        }
+    }
+    return $worst
+}
+
+proc hold_port_budgets {tag} {
+    set block [ord::get_db_block]
+    for {set step 1} {$step <= $::port_hold_steps} {incr step} {
+        set short {}
+        dict for {key share} [port_hold_shares {slow fast}] {
+            lassign $key name port corner
+            if {$share < $::hold_margin} {
+                puts [format "port hold budget: %s/%s reads %.3f ns at %s" $name $port $share $corner]
+                dict set short [list $name $port] 1
+            }
+        }
+        if {![dict size $short]} break
+        foreach key [dict keys $short] {
+            lassign $key name port
+            set iterm [[$block findInst $name] findITerm $port]
+            set box [$iterm getBBox]
+            set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+            if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+                set loads [get_pins $name/$port]
+            } else {
+                set loads {}
+                foreach other [[$iterm getNet] getITerms] {
+                    if {[$other isInputSignal]} {
+                        lappend loads [get_pins [$other getName]]
+                    }
+                }
+            }
+            set label [regsub -all {[^A-Za-z0-9]+} ${name}_$port _]hold_$tag$step
+            insert_buffer -load_pins $loads -buffer_cell $::port_hold_cell -location $location -buffer_name $label \
+                -net_name $label
+        }
+        puts "port hold budget, step $step: [dict size $short] ports delayed by $::port_hold_cell"
+    }
+}
+
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
     set hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]], \
@@ -84,6 +214,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
         -skip_buffer_removal
     repair_timing -hold -hold_margin $hold_margin
+    hold_port_budgets eco${round}_
     supply_connections
 
     # Only new and resized cells move in legalization. The rest are locked, and placed again after it.
@@ -164,6 +295,10 @@ puts $summary [corner_slack {slow fast}]
 puts $summary [format "%-22s %d" eco_rounds [expr {$round - 1}]]
 puts $summary [format "%-22s %d" router_markers $markers]
 puts $summary [format "%-22s %d" antenna_rounds $antenna_round]
+foreach corner {slow fast} {
+    lassign [worst_port_hold_share $corner] port share
+    puts $summary [format "%-22s %.3f  %s" port_hold_share_${corner}_ns $share [join $port /]]
+}
 close $summary
 puts [exec cat $report_dir/6_4_eco.txt]
 
