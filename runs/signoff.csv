@@ -22,11 +22,11 @@ nlec_top,core_area_um2,8.85844e+06
 nlec_top,die_area_um2,8.98858e+06
 nlec_top,excepted_endpoints,358
 nlec_top,exceptions,12
-nlec_top,hold_slack_ns,0.084004
+nlec_top,hold_slack_ns,0.05141
 nlec_top,max_delays_ns,77.5
 nlec_top,period_ns,7.5
 nlec_top,power_mw,150.1
-nlec_top,setup_slack_ns,0.524229
+nlec_top,setup_slack_ns,0.326782
 nlec_top,synth_cells,15824
 nlec_top,timed_endpoints,10636
 nlec_top,wire_length_um,2.27243e+06
