@@ -309,6 +309,16 @@ the banks. The records beside this file give cause and fix.
      - 0
      - 0 (both, sign-off)
      - 563,126 (partition), 366,740 (top)
+   * - port-hold-1
+     - nlec_top
+     - 0e2abf2, on release-3's build from the ECO stage
+     - GDS and sign-off; SIGNOFF FAIL on record alone (setup moved by more than 0.15 ns), then recorded; flat timing passed on both view sets
+     - +0.195 on the kit's views (final stage), +0.327 sign-off
+     - 0
+     - +0.033 (ECO stage), +0.051 sign-off
+     - 0
+     - 0 (sign-off)
+     - 366,913
 
 Records, by title:
 
@@ -335,3 +345,5 @@ Records, by title:
   and after, the repair margin, the ECO stage's slack and the three misses of signoff-4.
 - "Release 1.2 (release-3)": the release run from a clean checkout, the kit's view reports, the ECO comparison, the
   one flat timing miss on the kit's views, the release bars and the hand-off views.
+- "Partition port hold budgets at the top (port-hold-1)": the cause of the last flat timing miss, the ECO stage's
+  delay cells on the top's side of short ports, and the run that judged them.
