@@ -173,19 +173,25 @@ matches nothing or a missing file fails the run.
 Until the top is routed the run uses the placed top, without parasitics and with ideal clocks, and it always
 fails.
 
-In run release-3 every driver of the flat design had its parasitics. On sign-off's views the run passed with no
-miss in either mode at either corner: setup +0.242 ns at slow in ``func`` (inside each partition, the partition's
-own worst path), hold +0.066 ns at slow and +0.038 ns at fast, and ``shift`` met, with every partition port within
-its budget. The scan ports, driven by and driving the top's scan registers beside each partition, use at most
-0.876 ns (inputs) and 1.643 ns (outputs) of the 4.5 ns share. On the kit's views setup is +0.098 ns and hold
-+0.051 ns at slow and +0.029 ns at fast, and one port misses its budget: ``u_port0``'s ``cfg_rdata[14]`` is 0.008 ns
-short of its 0 ns hold budget at fast in both modes (+0.009 ns on sign-off's views).
+In run release-4 every driver of the flat design had its parasitics. On both view sets the run passed with no
+miss in either mode at either corner, with every partition port within its budget. On sign-off's views setup is
++0.242 ns at slow in ``func`` (inside each partition, the partition's own worst path), hold +0.066 ns at slow and
++0.038 ns at fast; on the kit's views setup is +0.098 ns and hold +0.051 ns at slow and +0.029 ns at fast. The
+scan ports, driven by and driving the top's scan registers beside each partition, use at most 0.859 ns (inputs)
+and 1.647 ns (outputs) of the 4.5 ns share. The smallest hold margin of a port is +0.025 ns (``u_port1``'s
+``scan_in[1]`` at fast on the kit's views).
+
+The top captures the partitions' answer and response outputs in registers beside the pins, so its hold share of
+those ports is the short wire less the difference between its clock and the partition's. The top's ECO stage
+therefore reads the share of every partition port, by the formula above, and puts a delay cell on the top's side
+of each port that is short of the flow's 0.05 ns hold margin (16 ports in release-4, 15 of them on ``u_port0``).
 
 Earlier runs failed here. In release-1, 22 scan ports of ``u_port0``, ``u_port1`` and ``u_port3`` were over
 their 4.5 ns setup budget by up to 1.019 ns, because the top did not register its scan pins and the wire from
 the north pins did not fit the 60% share. In signoff-2 the run also read the kit's standard-cell Liberty views,
 as the flow does, and the partition's clock-gate enable read -0.155 ns. In signoff-4, after the partition gained
-its setup margin, ``u_port0``'s ``cfg_rdata[14]`` read -0.010 ns against its hold budget on sign-off's views.
+its setup margin, ``u_port0``'s ``cfg_rdata[14]`` read -0.010 ns against its hold budget on sign-off's views, and
+in release-3, with the partition clock pins aligned to their target or later, -0.008 ns on the kit's views.
 
-The budget, use and margin of every partition port in run release-3 are tabulated in "Partition port budgets and
+The budget, use and margin of every partition port in run release-4 are tabulated in "Partition port budgets and
 the top's share in flat timing".

@@ -14,9 +14,10 @@ Figures that come from a build name the run that made them. The partition's figu
 databases. The top's figures come from run signoff-3 (run record "Scan registers beside the partitions
 (signoff-3)"), the first with the partition scan registers. Run release-2 (release 1.1) rebuilt both levels
 from a clean checkout and gave the same final files, so these figures stand for release 1.1. Release 1.2 (run
-release-3) repairs setup with more margin at both levels, which changes the final files, so a figure named from
-an earlier run is that run's and was not measured again unless the text names release-3. The port budget table
-and the clock arrivals below are generated from the flat timing reports of release-3.
+release-3, and release-4 for its final cut) repairs setup with more margin at both levels, and its top delays the
+partition ports that are short of their hold budget on the top's side. This changes the final files, so a figure
+named from an earlier run is that run's and was not measured again unless the text names release-3 or release-4.
+The port budget table and the clock arrivals below are generated from the flat timing reports of release-4.
 
 Outline and pins
 ----------------
@@ -312,7 +313,9 @@ Port budgets
 Both sides of every partition port are registered, so the partition's constraints give the top 60% of the
 period on every port (4.5 ns in ``func``) and keep 40% for the partition. In ``shift`` the top has 30 ns each
 way. The minimum budget is 0 ns. Budgets count from the mean clock arrival at the partition's registers, and the
-top's clock tree brings that arrival to the top's (see Clocks).
+top's clock tree brings that arrival to the top's (see Clocks). Where the top's share of a port's hold budget is
+below 0.05 ns, its ECO stage puts a delay cell on the top's side of the pin (16 ports in release-4; Bus table,
+section Flat timing).
 
 Flat timing links the top's and the partition's final netlists with their parasitics and times the whole design
 in both modes at the slow and fast corners. For each partition port it measures the top's share of the worst
@@ -322,7 +325,7 @@ after the partition's pin for an output. The margin is the budget less the share
 the budget for hold. Each row below folds the bits of a bus and the four partitions, and gives the worst margin
 among them, setup at slow and hold at slow and fast.
 
-The table is generated, never edited. After ``make flat-timing`` we rebuild it with::
+The table is generated, never edited. After ``make flat-timing`` it is rebuilt with::
 
     python3 flow/flat/budget_table.py --run RUN --reports build/flat --output doc/port_budgets.rst
 
@@ -337,7 +340,7 @@ Notes on the table:
   holds it with a tie cell beside each partition, so no path is timed through it. ``scan_en`` and ``scan_mode``
   are held constant in both modes.
 - The partition scan pins are driven by and drive the top's scan registers beside them, so they use at most
-  0.876 ns (inputs) and 1.643 ns (outputs) of the 4.5 ns share in ``func`` (run release-3). Without those
+  0.859 ns (inputs) and 1.647 ns (outputs) of the 4.5 ns share in ``func`` (run release-4). Without those
   registers (run release-1) the wire from the north pins had taken up to 5.519 ns, 1.019 ns over the share.
 - Flat timing runs twice, on the Liberty views that sign-off reads and on the kit's current standard-cell views,
   which the flow reads and which are about 2% slower. The table comes from the first set, and both sets must close.

@@ -316,6 +316,5 @@ Not tested
     is used only during the read.
 
 - Scan shift and timing. The project's scan check simulates shift through every chain of both levels
-  (``check-scan-port`` and ``check-scan-top``, both passed in release-3). Timing is left to sign-off and to the
-  flat timing run, which in release-3 closes on sign-off's views and misses one partition port's hold budget by
-  0.008 ns on the kit's views.
+  (``check-scan-port`` and ``check-scan-top``, both passed in release-4). Timing is left to sign-off and to the
+  flat timing run, which in release-4 closes on both view sets with every partition port within its budget.

@@ -319,6 +319,16 @@ the banks. The records beside this file give cause and fix.
      - 0
      - 0 (sign-off)
      - 366,913
+   * - release-4
+     - both
+     - a27b3fa, clean checkout (release 1.2)
+     - GDS and sign-off, partition PASS, top PASS, --release PASS at both levels; every own check passed, flat timing on both view sets included
+     - +0.242 (partition), +0.327 (top), sign-off; +0.057 and +0.195 on the kit's views
+     - 0
+     - +0.038 (partition), +0.051 (top), sign-off
+     - 0
+     - 0 (both, sign-off)
+     - 563,126 (partition), 366,913 (top)
 
 Records, by title:
 
@@ -347,3 +357,5 @@ Records, by title:
   one flat timing miss on the kit's views, the release bars and the hand-off views.
 - "Partition port hold budgets at the top (port-hold-1)": the cause of the last flat timing miss, the ECO stage's
   delay cells on the top's side of short ports, and the run that judged them.
+- "Release 1.2 (release-4)": the release run of release 1.2's final commit from a clean checkout, with flat timing
+  closed on both view sets, the release bars and the hand-off views.

@@ -9,30 +9,36 @@ scorer promotes strong terms from the pool of 665. The design is four copies of 
 
 ![routed top](runs/images/nlec_top.png)
 
-The routed top of run release-3: the four partitions, the strip with the score tables at its east end facing the
+The routed top of run release-4: the four partitions, the strip with the score tables at its east end facing the
 channel between their rows, and the east column with the AHB slave and the fuse keep-out at its south end.
 
 ## Release 1.2
 
-Release 1.2 is commit 16b19b3. Run release-3 (`make signoff` from a clean checkout of that commit, with an empty
-build folder, the lock folder beside it) gave SIGNOFF PASS for `nlec_port` and `nlec_top`, and `signoff run
---release` passed on both levels' databases of that run (record "Release 1.2 (release-3)"). Every own check of
-`make signoff` passed but one: flat timing closes in both modes on sign-off's views, and on the kit's views it
-misses the hold budget of one partition port by 0.008 ns (see What is signed off and what is open). Release 1.2
-keeps the clock, the outline, the RTL and the latency of release 1.1 and adds setup margin that holds on the kit's
-current standard-cell views (record "Setup margin on the kit's views (kit-1, signoff-4)").
+Release 1.2 is commit a27b3fa. Run release-4 (`make signoff` from a clean checkout of that commit, with an empty
+build folder, the lock folder beside it) gave SIGNOFF PASS for `nlec_port` and `nlec_top`, every own check of
+`make signoff` passed, flat timing on both view sets included, and `signoff run --release` passed on both levels'
+databases of that run (record "Release 1.2 (release-4)"). Release 1.2 keeps the clock, the outline, the RTL and
+the latency of release 1.1 and adds setup margin that holds on the kit's current standard-cell views (record
+"Setup margin on the kit's views (kit-1, signoff-4)"), and the top now holds every partition port's hold budget
+itself (record "Partition port hold budgets at the top (port-hold-1)"). An earlier cut of release 1.2, commit
+16b19b3 (run release-3), left one port 0.008 ns short of its hold budget in flat timing on the kit's views.
 
 | level | check | 1.1 sign-off | 1.1 kit's views | 1.2 sign-off | 1.2 kit's views |
 |---|---|---|---|---|---|
 | `nlec_port` | setup at slow | +0.005 ns | -0.155 ns | +0.242 ns | +0.057 ns |
 | `nlec_port` | hold at fast | +0.041 ns | +0.022 ns | +0.038 ns | +0.026 ns |
-| `nlec_top` | setup at slow | +0.156 ns | +0.017 ns | +0.456 ns | +0.311 ns |
+| `nlec_top` | setup at slow | +0.156 ns | +0.017 ns | +0.327 ns | +0.195 ns |
 | `nlec_top` | hold at fast | +0.088 ns | +0.048 ns | +0.051 ns | +0.008 ns |
 
-Sign-off figures are from release-2 (1.1) and release-3 (1.2). The kit's views are timed by the final stage of
-each level (`reports/6_final_kit.txt`): on release-2's databases in run kit-1, on release-3's in that run.
+Sign-off figures are from release-2 (1.1) and release-4 (1.2). The kit's views are timed by the final stage of
+each level (`reports/6_final_kit.txt`): on release-2's databases in run kit-1, on release-4's in that run.
 
 ## Earlier releases and runs
+
+Release 1.2 was first cut at commit 16b19b3. Its run release-3 gave SIGNOFF PASS at both levels and passed the
+release bars, with the top's setup at +0.456 ns in sign-off and +0.311 ns on the kit's views, but flat timing on
+the kit's views found `u_port0`'s `cfg_rdata[14]` 0.008 ns short of its hold budget (record "Release 1.2
+(release-3)").
 
 Release 1.1 is commit daf56c7. Run release-2 (`make signoff` from a clean checkout of that commit, with an empty
 build folder, the lock folder beside it) gave SIGNOFF PASS for `nlec_port` and `nlec_top`, and every own check of
@@ -52,46 +58,40 @@ with the figures recorded again. Every own check passed, flat timing included.
 
 ## Targets and results
 
-All figures come from run release-3 unless the run column names another.
+All figures come from run release-4 unless the run column names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 7.5 ns at slow with 5% OCV, both modes | setup +0.242 ns, hold +0.066 ns at slow and +0.038 ns at fast (sign-off); on the kit's views setup +0.057 ns, hold +0.051 ns and +0.026 ns | release-3 |
-| core clock, top | 7.5 ns at slow | setup +0.456 ns at slow, hold +0.263 ns at slow and +0.051 ns at fast (sign-off); on the kit's views setup +0.311 ns, hold +0.221 ns and +0.008 ns | release-3 |
-| flat timing across the hierarchy | both modes closed | sign-off's views: setup +0.242 ns at slow, hold +0.066 ns at slow and +0.038 ns at fast, shift met, every partition port within its budget; kit's views: setup +0.098 ns, hold +0.051 ns and +0.029 ns, one port 0.008 ns short of its hold budget (open) | release-3 |
+| core clock, partition | 7.5 ns at slow with 5% OCV, both modes | setup +0.242 ns, hold +0.066 ns at slow and +0.038 ns at fast (sign-off); on the kit's views setup +0.057 ns, hold +0.051 ns and +0.026 ns | release-4 |
+| core clock, top | 7.5 ns at slow | setup +0.327 ns at slow, hold +0.272 ns at slow and +0.051 ns at fast (sign-off); on the kit's views setup +0.195 ns, hold +0.230 ns and +0.008 ns | release-4 |
+| flat timing across the hierarchy | both modes closed | sign-off's views: setup +0.242 ns at slow, hold +0.066 ns at slow and +0.038 ns at fast, shift met, every partition port within its budget; kit's views: setup +0.098 ns, hold +0.051 ns and +0.029 ns, every partition port within its budget (smallest hold margin +0.025 ns, `u_port1` `scan_in[1]` at fast) | release-4 |
 | replica interval | 16 cycles | 16 | bench workload, CI |
-| latency, transmit to replica | 36 cycles or fewer, equal on every port | 30, spread 0 on RTL and on both levels' final netlists | bench workload; check-gates-top in release-3 |
-| partition size | about 19,000 cells (ceiling 38,000) | 29,734 cells, 3,246 flops, 3 banks (three lanes) | release-3 |
-| top size | about 11,000 cells of its own (ceiling 22,000) | 14,662 logic cells, 15,824 with buffers and ties | release-3 |
-| partition utilization | 54% | 56.6% routed | release-3 |
-| plain channels | 40 um or less | 39.84 um | release-3 |
-| fuse keep-out | no cell, SRAM, signal wire or via | none found by the floorplan check on the routed top | release-3 |
-| TopMetal2 spacing (TM2.bR) | 5 um between lines wider than 5 um | 10.000 um at the closest, no violation (own check on the top's GDS) | release-3 |
-| bus table | stations, layers and feedthroughs as stated | 336 items passed on the routed top | release-3 |
-| DRC and LVS | clean | no DRC marker, LVS clean, at both levels | release-3 |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.034% at 31.8 mW; top 0.052% at 150.2 mW | release-3 |
-| area and power against release 1.1 | within 5% | partition 563,126 um2 (+0.7%) and 31.8 mW (+0.2%); top 366,740 um2 (+0.9%) and 150.2 mW (+0.3%) | release-3 against release-2 |
-| coverage | 90% of lines and branches | partition 99.1% and 97.6%, top 99.4% and 98.5% | release-3 |
-| mutants | 26 of 30, 14 of 20 | partition 30 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | release-3 |
+| latency, transmit to replica | 36 cycles or fewer, equal on every port | 30, spread 0 on RTL and on both levels' final netlists | bench workload; check-gates-top in release-4 |
+| partition size | about 19,000 cells (ceiling 38,000) | 29,734 cells, 3,246 flops, 3 banks (three lanes) | release-4 |
+| top size | about 11,000 cells of its own (ceiling 22,000) | 14,662 logic cells, 15,824 with buffers and ties | release-4 |
+| partition utilization | 54% | 56.6% routed | release-4 |
+| plain channels | 40 um or less | 39.84 um | release-4 |
+| fuse keep-out | no cell, SRAM, signal wire or via | none found by the floorplan check on the routed top | release-4 |
+| TopMetal2 spacing (TM2.bR) | 5 um between lines wider than 5 um | 10.000 um at the closest, no violation (own check on the top's GDS) | release-4 |
+| bus table | stations, layers and feedthroughs as stated | 336 items passed on the routed top | release-4 |
+| DRC and LVS | clean | no DRC marker, LVS clean, at both levels | release-4 |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.034% at 31.8 mW; top 0.052% at 150.2 mW | release-4 |
+| area and power against release 1.1 | within 5% | partition 563,126 um2 (+0.7%) and 31.8 mW (+0.2%); top 366,913 um2 (+1.0%) and 150.2 mW (+0.3%) | release-4 against release-2 |
+| coverage | 90% of lines and branches | partition 99.1% and 97.6%, top 99.4% and 98.5% | release-4 |
+| mutants | 26 of 30, 14 of 20 | partition 30 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | release-4 |
 
 ## What is signed off and what is open
 
-Both levels are signed off by the sign-off command at every target (release-3), with setup of at least
-+0.150 ns at slow in sign-off and of at least 0 on the kit's views at both levels. The ECO stage's own slack now
+Both levels are signed off by the sign-off command at every target (release-4), with setup of at least
++0.150 ns at slow in sign-off and of at least 0 on the kit's views at both levels. The ECO stage's own slack
 agrees with a fresh session on its database, and a fresh session on sign-off's views agrees with sign-off
-(`check-eco-top`). The project's flat timing across the hierarchy closes in both modes at both corners on
-sign-off's views with every partition port within its budget.
+(`check-eco-top`). The project's flat timing across the hierarchy closes in both modes at both corners on both
+view sets, with every partition port within its budget. No item is open.
 
-One item is open, in tb/pending:
-
-- Flat timing on the kit's views, hold budget of `u_port0`'s answer outputs at fast: `cfg_rdata[14]` is 0.008 ns
-  short of its 0 ns budget (+0.009 ns on sign-off's views), in both modes. The top captures those outputs in
-  registers beside the pins, so its share is the short wire less the difference between its clock and the
-  partition's mean clock arrival. The paths themselves keep 0.21 ns of hold slack (signoff-4's top, timed at fast
-  with sign-off's views and parasitics), so the miss is against the budget only. Two attempts were run: signoff-4 read -0.027 ns, and
-  aligning every partition clock pin to its target or later (release-3) gave -0.008 ns. A third was not run in
-  this release: repair of the top's hold against the partition's budget rather than against its abstract, or the
-  alignment made at the fast corner as well.
+The hold budget of `u_port0`'s answer outputs on the kit's views, open in the first cut of release 1.2, took
+three attempts: signoff-4 read -0.027 ns; aligning every partition clock pin to its target or later (release-3)
+read -0.008 ns; the ECO stage now reads the top's share of every partition port and delays a port that is short
+of the flow's hold margin on the top's side (port-hold-1, release-4), which gave +0.074 ns.
 
 The scan ports' budget, open in release 1.0, took three attempts: a larger top share (the partition's flow then
 failed), the scan pins over the channel (not routed clean), and the scan registers beside the partitions, which
@@ -99,6 +99,16 @@ closed it.
 
 Weaknesses found and left open:
 
+- The ECO stage estimates a port's top share from the partition's abstract. On release-3's top the estimate was
+  on the safe side for outputs, and 0.012 ns above flat timing for `u_port1`'s `scan_in[1]`, an input, so the
+  stage's 0.05 ns margin leaves +0.025 ns there in flat timing on the kit's views (release-4).
+- The ECO stage routes every signal net again from its guides, so a small change moves the top's slack: the
+  worst read-back register went from +0.311 ns (release-3) to +0.195 ns (release-4) on the kit's views. The
+  top's sign-off setup is +0.327 ns, above its +0.150 ns target.
+- The top's hold at fast on the kit's views is +0.008 ns, at the scan registers beside `u_port2`
+  (`partition_scan_in[2]_reg`). The ECO stage's session (both corners, the flow's constraints) reads them at
+  +0.033 ns and the final stage's kit report (one corner, the functional constraints) at +0.008 ns, so the stage's
+  0.05 ns hold margin did not reach them. Which of the two differences causes it was not isolated.
 - Sign-off reads the flow platform's standard-cell Liberty (revision 0.1.3), and the flow the kit's current views
   (revision 0.1.4), which are about 2% slower. The final stage of each level therefore times its database on the
   kit's views as well (`reports/6_final_kit.txt`), and flat timing runs on both view sets.
@@ -125,7 +135,7 @@ report, a review finding or a failing test. One change followed: the scan regist
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | the self-checking top-level testbench, locked, and the pending list of open items |
+| tb/ | the self-checking top-level testbench, locked |
 | model/ | the bit-exact reference model and its self-test |
 | tests/cases/ | directed vectors, generated by tests/cases/gen_cases.py, and the check scripts' bad inputs |
 | constraints/ | SDC by level and mode |
