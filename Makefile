@@ -32,4 +32,3 @@ include flow/flat.mk
 include flow/handoff.mk
 include flow/tm2.mk
 include flow/signoff.mk
-include flow/eco.mk

@@ -71,7 +71,7 @@
       "+test=retire +turn=22",
       "+test=ahb",
       "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=fabric_reset,saturated",
       "+test=both_resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=both_resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=corner",

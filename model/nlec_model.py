@@ -187,6 +187,8 @@ class Port:
         self.retire_age = 64
         self.age_shift = 4
         self.overrun = False
+        self.saturated = False
+        self.clips = []                    # cycles of clipped replicas at the pins, not yet in SATURATED
         self.pass_count = 0
         self.update_count = 0
         self.entries = [[Entry() for _ in range(LIST_DEPTH)] for _ in range(LANES)]
@@ -196,10 +198,16 @@ class Port:
         self.errors = []
         self.retired = []
 
+    def core_reset(self):
+        """Every register, list, window and flag returns to its reset value. Bank words are not reset."""
+        banks = self.banks
+        self.__init__()
+        self.banks = banks
+
     # CONFIGURATION
 
-    def cfg_write(self, addr, data):
-        """Returns True for cfg_err."""
+    def cfg_write(self, addr, data, time=None):
+        """Returns True for cfg_err. time is the cycle of the write, None for one after every replica so far."""
         data &= 0xFFFFFFFF
         if addr == CTRL:
             self.enable = bool(data & 1)
@@ -217,6 +225,8 @@ class Port:
         elif addr == STATUS:
             if data & 1:
                 self.overrun = False
+            if data >> 2 & 1:
+                self.clear_saturated(time)
         elif addr == PASS_COUNT:
             pass
         elif LIST_BASE <= addr < LIST_END:
@@ -237,8 +247,8 @@ class Port:
             return True
         return False
 
-    def cfg_read(self, addr):
-        """Returns (cfg_err, cfg_rdata)."""
+    def cfg_read(self, addr, time=None):
+        """Returns (cfg_err, cfg_rdata). time is the cycle of the read, None for one after every replica so far."""
         if addr == CTRL:
             return False, self.enable | self.adapt << 1
         if addr == MU:
@@ -252,7 +262,7 @@ class Port:
         if addr == AGE_SHIFT:
             return False, self.age_shift
         if addr == STATUS:
-            return False, self.status()
+            return False, self.status(time)
         if addr == PASS_COUNT:
             return False, self.pass_count & 0xFFFF
         if LIST_BASE <= addr < LIST_END:
@@ -267,9 +277,24 @@ class Port:
             return False, self.banks[lane][word]
         return True, 0
 
-    def status(self):
+    def status(self, time=None):
         active = sum(entry.valid for lane in self.entries for entry in lane)
-        return self.overrun | active << 4 | self.lanes_with_free_slot() << 16
+        self.count_clips(time)
+        return self.overrun | self.saturated << 2 | active << 4 | self.lanes_with_free_slot() << 16
+
+    # SATURATED
+
+    def count_clips(self, time=None):
+        """Sets SATURATED for every clipped replica that has left by cycle time."""
+        left = [clip for clip in self.clips if time is None or clip <= time]
+        if left:
+            self.saturated = True
+        self.clips = [clip for clip in self.clips if clip not in left]
+
+    def clear_saturated(self, time=None):
+        # A replica clipped in the cycle of the write is kept, so it sets the flag after the clear.
+        self.count_clips(None if time is None else time - 1)
+        self.saturated = False
 
     # ACTIVE SET
 
@@ -339,11 +364,11 @@ class Port:
         self.errors = pending
 
         self.history = [code] + self.history[:-1]
-        return self.run_pass(Settings(self, lag), fresh)
+        return self.run_pass(Settings(self, lag), fresh, time)
 
     # PASS
 
-    def run_pass(self, settings, fresh):
+    def run_pass(self, settings, fresh, time):
         assert LAG_MIN <= settings.lag <= LAG_MAX
         window = self.history[:WINDOW]
         lagged = self.history[settings.lag:settings.lag + WINDOW]
@@ -361,7 +386,10 @@ class Port:
                 assert word is not None, "valid entry without a written bank word"
             reads.append((lane, slot, entry, word))
             acc += coefficient_high(word) * entry.product(window)
-        replica = saturate(acc >> settings.out_shift, 14)
+        shifted = acc >> settings.out_shift
+        replica = saturate(shifted, 14)
+        if replica != shifted:
+            self.clips.append(time + LATENCY)
 
         if fresh is None or not settings.adapt:
             return replica
@@ -484,7 +512,7 @@ class Top:
         self.ports = [Port() for _ in range(PORTS)]
         self.scorer = Scorer()
 
-    def ahb_write(self, haddr, data):
+    def ahb_write(self, haddr, data, time=None):
         """Returns True for an OKAY response."""
         data &= 0xFFFFFFFF
         if haddr & 3:
@@ -497,10 +525,10 @@ class Top:
             self.scorer.set_table_half(haddr >> 11 & 3, haddr >> 3 & 0xFF, haddr >> 2 & 1, data)
             return True
         if 0x8000 <= haddr <= 0xFFFF:
-            return not self.ports[haddr >> 13 & 3].cfg_write(haddr >> 2 & 0x7FF, data)
+            return not self.ports[haddr >> 13 & 3].cfg_write(haddr >> 2 & 0x7FF, data, time)
         return False
 
-    def ahb_read(self, haddr):
+    def ahb_read(self, haddr, time=None):
         """Returns (OKAY, hrdata)."""
         if haddr & 3:
             return False, 0
@@ -511,7 +539,7 @@ class Top:
                 return False, 0
             return True, self.scorer.table_half(haddr >> 11 & 3, haddr >> 3 & 0xFF, haddr >> 2 & 1)
         if 0x8000 <= haddr <= 0xFFFF:
-            failed, value = self.ports[haddr >> 13 & 3].cfg_read(haddr >> 2 & 0x7FF)
+            failed, value = self.ports[haddr >> 13 & 3].cfg_read(haddr >> 2 & 0x7FF, time)
             return not failed, value
         return False, 0
 

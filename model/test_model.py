@@ -277,6 +277,99 @@ def overrun():
     assert not port.overrun
 
 
+@test
+def saturated_flag():
+    terms = [nlec.term_index(SECOND, 0, lane) for lane in range(3)]
+    port = enabled_port(terms, out_shift=0, adapt=False)
+    for lane in range(3):
+        port.entries[lane][lane].new = False
+
+    def coefficients(*values, out_shift=0):
+        for lane, value in enumerate(values):
+            port.banks[lane][0] = nlec.bank_word(value << 8, 0)
+        port.out_shift = out_shift
+
+    def saturated(time=None):
+        return bool(port.status(time) >> 2 & 1)
+
+    # The sum is (c0 + c1 + c2) * x * x once the window holds three codes x. Only a sum outside the range sets
+    # the flag, whatever the lanes hold on their own.
+    time = 0
+    for values, out_shift, code, replica, clipped in (
+            ((8191, 0, 0), 0, 1, 8191, False),
+            ((-8192, 0, 0), 0, -1, -8192, False),
+            ((32767, 0, 0), 2, 1, 8191, False),
+            ((-32768, 0, 0), 16, -128, -8192, False),
+            ((20000, -15000, 3000), 0, 1, 8000, False),
+            ((8192, 0, 0), 0, 1, 8191, True),
+            ((-8193, 0, 0), 0, -1, -8192, True),
+            ((16484, 0, 0), 0, 1, 8191, True),
+            ((32767, 0, 0), 15, -128, 8191, True),
+            ((3000, 3000, 3000), 0, 1, 8191, True),
+            ((32767, 32767, 2), 0, -128, 8191, True)):
+        coefficients(0, 0, 0)
+        port.transmit(code, time, 4)
+        port.transmit(code, time + 16, 4)
+        coefficients(*values, out_shift=out_shift)
+        assert port.transmit(code, time + 32, 4) == replica, values
+        time += 48
+        assert saturated() == clipped, values
+        assert not port.cfg_write(0x006, 1 << 2)
+        assert not saturated()
+
+    # held, then cleared by a write of 1
+    coefficients(8192, 0, 0)
+    port.transmit(1, time, 4)
+    port.transmit(0, time + 16, 4)
+    port.transmit(15, time + 20, 4)
+    assert port.status() & 0x7 == 0b101
+    port.cfg_write(0x006, ~(1 << 2))
+    assert port.status() & 0x7 == 0b100
+    port.cfg_write(0x006, 1 << 2)
+    assert port.status() & 0x7 == 0
+    time += 48
+
+    # clip in the cycle of the clearing write
+    port.transmit(1, time, 4)
+    assert not saturated(time + nlec.LATENCY - 1)
+    assert saturated(time + nlec.LATENCY)
+    port.cfg_write(0x006, 1 << 2, time + nlec.LATENCY + 1)
+    assert not saturated(time + nlec.LATENCY + 1)
+    for offset, kept in ((-1, True), (0, True), (1, False)):
+        time += 48
+        port.transmit(1, time, 4)
+        port.cfg_write(0x006, 1 << 2, time + nlec.LATENCY + offset)
+        assert saturated(time + nlec.LATENCY + 2) == kept, offset
+        port.cfg_write(0x006, 1 << 2)
+
+    # ENABLE at the pass start
+    time += 48
+    port.transmit(1, time, 4)
+    port.cfg_write(0x000, 0, time + 5)
+    assert saturated(time + nlec.LATENCY)
+    port.cfg_write(0x006, 1 << 2)
+    assert port.transmit(1, time + 16, 4) == 0
+    port.cfg_write(0x000, 1, time + 21)
+    assert port.transmit(0, time + 32, 4) == 0
+    assert not saturated()
+    assert port.transmit(1, time + 48, 4) == 8191
+    assert saturated()
+
+    # core reset, with a clip in the pipeline
+    port.transmit(1, time + 64, 4)
+    port.core_reset()
+    assert port.status() == 0x7 << 16 and port.banks[0][0] == nlec.bank_word(8192 << 8, 0)
+
+    top = nlec.Top()
+    top.ports[2].saturated = True
+    assert top.ahb_read(nlec.partition_address(2, nlec.STATUS)) == (True, 0x70004)
+    assert top.ahb_read(nlec.partition_address(1, nlec.STATUS)) == (True, 0x70000)
+    assert top.ahb_write(nlec.partition_address(2, nlec.STATUS), 0xFFFFFFFB)
+    assert top.ports[2].saturated
+    assert top.ahb_write(nlec.partition_address(2, nlec.STATUS), 4)
+    assert not top.ports[2].saturated
+
+
 # CONFIGURATION AND COMMANDS
 
 @test

@@ -19,7 +19,8 @@ module nlec_adder_tree
   input  logic [SHIFT_W-1:0]                      out_shift,
   input  logic                                    out_enable,
   output logic                                    replica_valid,
-  output logic [REPLICA_W-1:0]                    replica
+  output logic [REPLICA_W-1:0]                    replica,
+  output logic                                    clip
 );
 
   localparam int PAIRS = (LANES + 1) / 2;
@@ -89,6 +90,8 @@ module nlec_adder_tree
       saturated = {shifted[SUM_W-1], {(REPLICA_W - 1){!shifted[SUM_W-1]}}};
     end
   end
+
+  assign clip = load && out_enable && !in_range;
 
   // The gate is open during reset, so the gated flops also reset when rst_n is low from time zero.
   nlec_clock_gate u_replica_gate (

@@ -32,6 +32,7 @@ module nlec_cfg_slave
   // STATUS
   input  logic                               busy,
   input  logic                               overrun,
+  input  logic                               clip,
   input  logic                               pass_start,
   input  logic [LANES-1:0]                   lane_full,
   input  logic                               cmd_write,
@@ -86,6 +87,7 @@ module nlec_cfg_slave
   logic                       list_refused;
 
   logic                       overrun_flag;
+  logic                       saturated_flag;
   logic [PASS_COUNT_W-1:0]    pass_count;
   logic [ACTIVE_W-1:0]        active;
   logic [ACTIVE_W-1:0]        active_added;
@@ -213,7 +215,7 @@ module nlec_cfg_slave
   end
 
   // STATUS
-  // A new overrun wins over a clear in the same cycle.
+  // A new overrun or clip wins over a clear in the same cycle.
   assign status_write = request && (state == IDLE) && write && register_region && (register_index == REG_STATUS);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -223,6 +225,16 @@ module nlec_cfg_slave
       overrun_flag <= 1'b1;
     end else if (status_write && wdata[0]) begin
       overrun_flag <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturated_flag <= 1'b0;
+    end else if (clip) begin
+      saturated_flag <= 1'b1;
+    end else if (status_write && wdata[2]) begin
+      saturated_flag <= 1'b0;
     end
   end
 
@@ -272,6 +284,7 @@ module nlec_cfg_slave
       REG_STATUS: begin
         register_data[0] = overrun_flag;
         register_data[1] = busy;
+        register_data[2] = saturated_flag;
         register_data[4 +: ACTIVE_W] = active;
         register_data[16 +: LANES] = ~lane_full;
       end

@@ -184,6 +184,7 @@ module nlec_port
   logic [AGE_SHIFT_W-1:0]   age_shift;
   logic                     busy;
   logic                     overrun;
+  logic                     clip;
   logic                     pass_start;
 
   // SEQUENCER
@@ -303,6 +304,7 @@ module nlec_port
     .age_shift        (age_shift),
     .busy             (busy),
     .overrun          (overrun),
+    .clip             (clip),
     .pass_start       (pass_start),
     .lane_full        (lane_full),
     .cmd_write        (cmd_write),
@@ -485,7 +487,8 @@ module nlec_port
     .out_shift        (tree_out_shift),
     .out_enable       (tree_enable),
     .replica_valid    (replica_valid),
-    .replica          (replica)
+    .replica          (replica),
+    .clip             (clip)
   );
 
   // OUTPUT REGISTERS

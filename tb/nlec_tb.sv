@@ -30,6 +30,7 @@ module nlec_tb;
   localparam int CODE_VECTOR = 2;
   localparam int CODE_SMALL = 3;
   localparam int CODE_CONSTANT = 4;
+  localparam int CODE_PLAN = 5;
 
   localparam int ERROR_NONE = 0;
   localparam int ERROR_VECTOR = 1;
@@ -224,6 +225,7 @@ module nlec_tb;
     bit     optional;
     int     symbol;
     int     echo;
+    bit     logged;               // value kept in replica_log instead of checked
   } expect_t;
 
   typedef struct {
@@ -245,6 +247,7 @@ module nlec_tb;
   longint    tx_last [4];
   int        code_mode [4];
   int        code_small [4];
+  int        code_plan [4][$];     // codes of the next strobes, 0 once used up
   int        error_mode [4];
   int        error_turn [4];
   int        error_skip [4];
@@ -253,6 +256,8 @@ module nlec_tb;
   int        echo_term [4][$];
   int        echo_gain [4][$];
   int        residual [4][$];
+  bit        replica_open [4];     // replicas of the strobes from now on are logged, not checked
+  int        replica_log [4][$];
 
   bit [39:0] vector_data [4][VECTOR_DEPTH];
   int        vector_length [4];
@@ -315,6 +320,7 @@ module nlec_tb;
       replica_count[p] = 0;
       settings_busy[p] = 0;
       settings_since[p] = 0;
+      replica_open[p] = 0;
       score_record[p] = 0;
       last_pin_error[p] = 0;
       tx_valid[p] = 1'b0;
@@ -334,6 +340,7 @@ module nlec_tb;
       CODE_VECTOR: return sext(vector_data[p][symbol][39:32], 8);
       CODE_SMALL:  return random_range(-code_small[p], code_small[p]);
       CODE_CONSTANT: return code_small[p];
+      CODE_PLAN:   return (code_plan[p].size() > 0) ? code_plan[p].pop_front() : 0;
       default:     return sext(random32()[7:0], 8);
     endcase
   endfunction
@@ -431,6 +438,7 @@ module nlec_tb;
       item.optional = 1;
       item.symbol = -1;
       item.echo = 0;
+      item.logged = 0;
       expected[p].push_back(item);
       return;
     end
@@ -446,10 +454,11 @@ module nlec_tb;
 
     item.tx_cycle = cycle;
     item.value = replica;
-    item.known = known;
+    item.known = known && !replica_open[p];
     item.optional = 0;
     item.symbol = symbol;
     item.echo = (error_mode[p] == ERROR_LOOP) ? echo_of(p) : 0;
+    item.logged = replica_open[p];
 
     if (code_mode[p] == CODE_VECTOR && symbol >= 0) begin
       int file_value;
@@ -531,6 +540,8 @@ module nlec_tb;
         end
         if (latency != LATENCY)
           fail($sformatf("port %0d replica latency %0d cycles, expected %0d", p, latency, LATENCY));
+        if (item.logged)
+          replica_log[p].push_back(data);
         if (item.known) begin
           value_checks++;
           if (data != item.value)
@@ -928,8 +939,9 @@ module nlec_tb;
         RETIRE_AGE:   data = 32'(m.retire_age);
         AGE_SHIFT:    data = 32'(m.age_shift);
         STATUS: begin
-          data = {13'b0, m.lanes_with_room(), 5'b0, 7'(m.active_count()), 2'b0, 1'b0, m.overrun};
+          data = {13'b0, m.lanes_with_room(), 5'b0, 7'(m.active_count()), 1'b0, m.saturated, 1'b0, m.overrun};
           care[1] = !recent(m.last_cycle, r.start_cycle, 48) || !m.has_last;
+          care[2] = m.saturated_known && !recent(m.clip_cycle, r.start_cycle, LATENCY + 4);
           if (!m.list_known || recent(m.list_change_cycle, r.start_cycle, 64)) begin
             care[10:4] = '0;
             care[18:16] = '0;
@@ -948,7 +960,7 @@ module nlec_tb;
     immediate = 1;
   endfunction
 
-  function automatic void apply_write(ahb_req_t q);
+  function automatic void apply_write(ahb_req_t q, ahb_rsp_t r);
     bit [15:0] a;
     a = q.addr;
     if (a == ERR_LAG_ADDR)
@@ -988,7 +1000,15 @@ module nlec_tb;
         RETIRE_LEVEL: model[p].retire_level = int'(q.wdata[15:0]);
         RETIRE_AGE:   model[p].retire_age = int'(q.wdata[7:0]);
         AGE_SHIFT:    model[p].age_shift = int'(q.wdata[2:0]);
-        STATUS:       if (q.wdata[0]) model[p].overrun = 0;
+        STATUS: begin
+          if (q.wdata[0])
+            model[p].overrun = 0;
+          // A clip whose replica may leave while the write crosses can set the flag again.
+          if (q.wdata[2]) begin
+            model[p].saturated_known = !recent(model[p].clip_cycle, r.start_cycle, LATENCY + 4);
+            model[p].saturated = 0;
+          end
+        end
         default: begin
           if (cfg >= LIST && cfg < LIST + ENTRIES)
             model[p].list_write(cfg - LIST, q.wdata);
@@ -1050,7 +1070,7 @@ module nlec_tb;
       end
     end
     if (!r.err && q.write)
-      apply_write(q);
+      apply_write(q, r);
   endfunction
 
   // One process runs every transfer, so that the master and the register model exist once.
@@ -1490,6 +1510,8 @@ module nlec_tb;
         fail($sformatf("case %s port %0d: ACTIVE %0d, expected %0d", name, p, data[10:4], active));
       if (data[0])
         fail($sformatf("case %s port %0d: OVERRUN set", name, p));
+      if (model[p].saturated_known && data[2] != model[p].saturated)
+        fail($sformatf("case %s port %0d: SATURATED %0d, expected %0d", name, p, data[2], model[p].saturated));
       raw_read(part_addr(p, PASS_COUNT), data, {name, " pass count"});
       if (data != 32'(vector_length[p]))
         fail($sformatf("case %s port %0d: PASS_COUNT %0d, expected %0d", name, p, data, vector_length[p]));
@@ -1568,6 +1590,9 @@ module nlec_tb;
       fail($sformatf("workload: latency %0d cycles, over 36", latency_max));
     if (latency_max != latency_min)
       fail($sformatf("workload: latency from %0d to %0d cycles, not equal", latency_min, latency_max));
+    for (int p = 0; p < 4; p++)
+      if (model[p].saturated || !model[p].saturated_known)
+        fail($sformatf("workload: port %0d replica clipped, SATURATED %s", p, model[p].saturated_known ? "set" : "unknown"));
   endtask
 
   // AHB REGISTER MAP
@@ -2873,6 +2898,335 @@ module nlec_tb;
       $display("bench: sweep of port %0d matches from symbol %0d of %0d, phase %0d", p, best_base, record_error[p].size(), best_phase);
   endfunction
 
+  // SATURATED FLAG
+
+  // Pairs (0, 0), (0, 1) and (0, 2) at word 0 of lanes 0, 1 and 2. Under three equal codes x the sum is
+  // (c0 + c1 + c2) x x. One update with a zero error clears their NEW bits, so that the bank words written
+  // afterwards reach the replica.
+  task automatic load_clip_terms(int p);
+    wr(part_addr(p, CTRL), 32'd2, "disable");
+    wr(part_addr(p, RETIRE_AGE), 32'd0, "retirement off");
+    for (int lane = 0; lane < LANES; lane++)
+      put_entry(p, lane * 16 + (5 * lane + p) % 16, pair_term(0, lane), 32'h0, 0);
+    wr(part_addr(p, CTRL), 32'd3, "enable");
+    code_plan[p].delete();
+    error_range[p] = 0;
+    start_traffic(p, CODE_PLAN, ERROR_CONSTANT, 26);
+    wait_cycles(10 * SYMBOL);
+    pause_traffic(p);
+    error_mode[p] = ERROR_NONE;
+    error_range[p] = 2047;
+    wr(part_addr(p, CTRL), 32'd0, "disable");
+    for (int e = 0; e < ENTRIES; e++)
+      if (model[p].valid[e] && model[p].fresh_entry[e])
+        fail($sformatf("bench: port %0d entry %0d still NEW", p, e));
+  endtask
+
+  task automatic set_coefficients(int p, int c0, int c1, int c2, int shift);
+    int values [LANES];
+    values = '{c0, c1, c2};
+    for (int lane = 0; lane < LANES; lane++)
+      wr(part_addr(p, BANK + lane * 256), {16'(values[lane]), 16'h0000}, "coefficient");
+    wr(part_addr(p, OUT_SHIFT), 32'(shift), "OUT_SHIFT");
+  endtask
+
+  task automatic plan_strobes(int p, int codes[$], int interval, int offset);
+    foreach (codes[i])
+      code_plan[p].push_back(codes[i]);
+    code_mode[p] = CODE_PLAN;
+    error_mode[p] = ERROR_NONE;
+    tx_interval[p] = interval;
+    tx_limit[p] = tx_symbol[p] + codes.size();
+    tx_next[p] = core_cycle + offset;
+    tx_on[p] = 1;
+  endtask
+
+  task automatic send_codes(int p, int codes[$]);
+    plan_strobes(p, codes, SYMBOL, 3);
+    while (tx_on[p])
+      wait_cycles(1);
+    pause_traffic(p);
+    tx_limit[p] = -1;
+  endtask
+
+  task automatic expect_flags(int p, bit saturated, bit overrun, string tag);
+    bit [31:0] data;
+    raw_read(part_addr(p, STATUS), data, tag);
+    if (data[2] != saturated || data[0] != overrun)
+      fail($sformatf("%s: port %0d SATURATED %0d OVERRUN %0d, expected %0d and %0d", tag, p, data[2], data[0],
+                     saturated, overrun));
+    if (model[p].saturated_known && model[p].saturated != saturated)
+      fail($sformatf("bench: %s, own model SATURATED %0d", tag, model[p].saturated));
+  endtask
+
+  // Two disabled passes fill the window with the code, then one enabled pass gives the sum.
+  task automatic clip_case(int p, int c0, int c1, int c2, int shift, int code, bit clips, bit clear = 1);
+    int codes[$];
+    string tag;
+    tag = $sformatf("(%0d %0d %0d) * %0d * %0d >>> %0d", c0, c1, c2, code, code, shift);
+    codes = '{code, code};
+    send_codes(p, codes);
+    set_coefficients(p, c0, c1, c2, shift);
+    wr(part_addr(p, CTRL), 32'd1, "enable");
+    codes = '{code};
+    send_codes(p, codes);
+    wr(part_addr(p, CTRL), 32'd0, "disable");
+    expect_flags(p, clips, model[p].overrun, tag);
+    if (clips && clear) begin
+      wr(part_addr(p, STATUS), 32'h0000_0004, "SATURATED clear");
+      expect_flags(p, 0, model[p].overrun, "after the clear");
+    end
+  endtask
+
+  // Every third fclk edge meets the core clock at the same phase, because three fclk cycles last eight core
+  // cycles.
+  task automatic align_fabric(int phase);
+    do begin
+      @(posedge fclk);
+      #0.1;
+    end while (fabric_cycle % 3 != phase);
+  endtask
+
+  // Strobes from offset cycles after an aligned fclk edge, against one unchecked write started lead fclk cycles
+  // after that edge. The own model cannot know the write's cycle, so its flag is left open.
+  task automatic race(int p, int phase, int lead, int offset, int codes[$], bit [15:0] addr, bit [31:0] wdata,
+                      output longint first, output ahb_rsp_t response);
+    ahb_req_t reqs[$];
+    ahb_rsp_t rsps[$];
+    replica_log[p].delete();
+    replica_open[p] = 1;
+    align_fabric(phase);
+    plan_strobes(p, codes, 20, 3 + offset);
+    wait_fabric(lead);
+    reqs.push_back(request(1, addr, wdata));
+    ahb_start_now = 1;
+    bus(reqs, rsps);
+    response = rsps[0];
+    while (tx_on[p])
+      wait_cycles(1);
+    wait_cycles(2);
+    replica_open[p] = 0;
+    model[p].saturated_known = 0;
+    first = tx_last[p] - 20 * (codes.size() - 1);
+    pause_traffic(p);
+    tx_interval[p] = SYMBOL;
+    tx_limit[p] = -1;
+    if (!response.done || response.err)
+      fail($sformatf("race at offset %0d: write not answered OKAY", offset));
+    if (replica_log[p].size() != codes.size())
+      fail($sformatf("race at offset %0d: %0d replicas for %0d strobes", offset, replica_log[p].size(), codes.size()));
+  endtask
+
+  task automatic test_saturated();
+    int codes[$];
+    int clipping [2] = '{1, 3};
+    ahb_req_t reqs[$];
+    ahb_rsp_t rsps[$];
+    ahb_rsp_t response;
+    longint first;
+    bit [31:0] data;
+    int last;
+    int seen [3];
+    string name [2] = '{"disable", "enable"};
+
+    for (int p = 0; p < 4; p++)
+      load_clip_terms(p);
+
+    // passes started disabled on port 0
+    set_coefficients(0, 32767, 32767, 32767, 0);
+    start_traffic(0, CODE_RANDOM, ERROR_NONE, 26);
+
+    // Range of the sum on port 1. A case without a clip follows each clip, so that its disabled passes come
+    // right after a clipped replica.
+    clip_case(1, 8192, 0, 0, 0, 1, 1);
+    clip_case(1, 8191, 0, 0, 0, 1, 0);
+    clip_case(1, -8193, 0, 0, 0, -1, 1);
+    clip_case(1, -8192, 0, 0, 0, -1, 0);
+    clip_case(1, 16484, 0, 0, 0, 1, 1);
+    clip_case(1, 32767, 0, 0, 2, 1, 0);
+    clip_case(1, 32767, 0, 0, 15, -128, 1);
+    clip_case(1, 32767, 0, 0, 16, -128, 0);
+    clip_case(1, -32768, 0, 0, 15, -128, 1);
+    clip_case(1, -32768, 0, 0, 16, -128, 0);
+    clip_case(1, 8000, 0, 12000, 0, 1, 1);
+    clip_case(1, 20000, -15000, 3000, 0, 1, 0);
+    clip_case(1, 3000, 3000, 3000, 0, 1, 1);
+    clip_case(1, 32767, 32767, 2, 0, -128, 1);
+    clip_case(1, -32768, -32768, -32768, 0, 127, 1);
+
+    // held, and apart from OVERRUN
+    clip_case(1, 8192, 0, 0, 0, 1, 1, 0);
+    wr(part_addr(1, CTRL), 32'd1, "enable");
+    start_traffic(1, CODE_PLAN, ERROR_NONE, 26);
+    wait_cycles(4 * SYMBOL);
+    after_strobe(1, 6);
+    tx_extra[1] = core_cycle + 2;
+    wait_cycles(4 * SYMBOL);
+    pause_traffic(1);
+    expect_flags(1, 1, 1, "held");
+    check_read(part_addr(1, STATUS), "held");
+    wr(part_addr(1, STATUS), 32'h0000_0004, "SATURATED clear");
+    expect_flags(1, 0, 1, "OVERRUN kept");
+    wr(part_addr(1, CTRL), 32'd0, "disable");
+    clip_case(1, 8192, 0, 0, 0, 1, 1, 0);
+    expect_flags(1, 1, 1, "set again");
+    wr(part_addr(1, STATUS), 32'hFFFF_FFFB, "OVERRUN clear");
+    expect_flags(1, 1, 0, "SATURATED kept");
+    wr(part_addr(1, STATUS), 32'h0000_0000, "STATUS write 0");
+    expect_flags(1, 1, 0, "write of 0");
+    wr(part_addr(1, STATUS), 32'h0000_0004, "SATURATED clear");
+    expect_flags(1, 0, 0, "cleared");
+
+    // A clip against the clearing write on port 3, one core cycle later at each step. The flag must end clear
+    // while the clip comes before the write, and set from the write's own cycle on.
+    set_coefficients(3, 8192, 0, 0, 0);
+    wr(part_addr(3, CTRL), 32'd1, "enable");
+    for (int phase = 0; phase < 3; phase++) begin
+      int turn;
+      turn = -1;
+      for (int offset = 0; offset < 32; offset++) begin
+        bit kept;
+        codes = '{1};
+        race(3, phase, 12, offset, codes, part_addr(3, STATUS), 32'h0000_0004, first, response);
+        raw_read(part_addr(3, STATUS), data, "after the race");
+        kept = data[2];
+        if (kept && first + LATENCY < response.start_cycle)
+          fail($sformatf("phase %0d offset %0d: clip before the write, flag kept", phase, offset));
+        if (!kept && first + LATENCY - 2 >= response.end_cycle)
+          fail($sformatf("phase %0d offset %0d: clip after the write, flag cleared", phase, offset));
+        if (kept && turn < 0)
+          turn = offset;
+        if (!kept && turn >= 0)
+          fail($sformatf("phase %0d offset %0d: flag cleared after it was kept at offset %0d", phase, offset, turn));
+        if (kept && offset == turn)
+          $display("bench: phase %0d: clip kept from replica strobe %0d cycles after the write's address phase (answer %0d)",
+                   phase, int'(first + LATENCY - response.start_cycle), int'(response.end_cycle - response.start_cycle));
+        wr(part_addr(3, STATUS), 32'h0000_0004, "SATURATED clear");
+      end
+      if (turn <= 0)
+        fail($sformatf("phase %0d: the sweep did not cross the write (turn at offset %0d)", phase, turn));
+    end
+    expect_flags(3, 0, 0, "after the sweep");
+    wr(part_addr(3, CTRL), 32'd0, "disable");
+
+    // ENABLE cleared and set against two passes on port 2. The second pass sums to 4,096, so its replica shows
+    // whether it was enabled without clipping.
+    set_coefficients(2, 8192, -4096, 0, 0);
+    codes = '{0, 1, 1};
+    for (int direction = 0; direction < 2; direction++) begin
+      foreach (seen[i])
+        seen[i] = 0;
+      last = 2 * (1 - direction);
+      for (int offset = 0; offset < 48; offset++) begin
+        int enabled;
+        int first_enabled;
+        int second_enabled;
+        wr(part_addr(2, CTRL), 32'(1 - direction), name[direction]);
+        race(2, 0, 15, offset, codes, part_addr(2, CTRL), 32'(direction), first, response);
+        model[2].enable = direction[0];
+        first_enabled = int'(replica_log[2][1] == 8191);
+        second_enabled = int'(replica_log[2][2] == 4096);
+        enabled = first_enabled + second_enabled;
+        if (replica_log[2][0] != 0 || replica_log[2][1] != 8191 * first_enabled || replica_log[2][2] != 4096 * second_enabled
+            || (first_enabled != second_enabled && first_enabled == direction))
+          fail($sformatf("%s at offset %0d: replicas %0d %0d %0d", name[direction], offset, replica_log[2][0],
+                         replica_log[2][1], replica_log[2][2]));
+        if (direction == 0 ? enabled > last : enabled < last)
+          fail($sformatf("%s at offset %0d: %0d enabled passes after %0d", name[direction], offset, enabled, last));
+        if (enabled != last)
+          $display("bench: %s: from the strobe %0d cycles after the write's address phase on, %0d passes enabled (answer %0d)",
+                   name[direction], int'(first + 20 * (direction == 0 ? last : 2 - last) - response.start_cycle),
+                   enabled, int'(response.end_cycle - response.start_cycle));
+        last = enabled;
+        seen[enabled]++;
+        expect_flags(2, first_enabled, 0, $sformatf("%s at offset %0d", name[direction], offset));
+        wr(part_addr(2, STATUS), 32'h0000_0004, "SATURATED clear");
+      end
+      $display("bench: %s against two passes: %0d, %0d and %0d offsets with 2, 1 and 0 passes enabled",
+               name[direction], seen[2], seen[1], seen[0]);
+      if (seen[1] == 0)
+        fail($sformatf("bench: no %s landed between the two passes", name[direction]));
+    end
+    wr(part_addr(2, CTRL), 32'd0, "disable");
+
+    // port 0 disabled throughout
+    pause_traffic(0);
+    expect_flags(0, 0, 0, "disabled passes");
+    for (int p = 0; p < 4; p++)
+      check_read(part_addr(p, STATUS), "status before the resets");
+
+    // The fabric reset leaves the core running, so the flags stay as they were.
+    clip_case(1, 8192, 0, 0, 0, 1, 1, 0);
+    clip_case(3, 8192, 0, 0, 0, 1, 1, 0);
+    reqs.delete();
+    reqs.push_back(request(0, part_addr(1, STATUS)));
+    fork
+      bus(reqs, rsps);
+      begin
+        @(posedge fclk);
+        @(posedge fclk);
+        #3.1;
+        pulse_fabric_reset(40.0);
+      end
+    join
+    reqs.delete();
+    for (int p = 0; p < 4; p++)
+      reqs.push_back(request(0, part_addr(p, STATUS)));
+    ahb_start_now = 1;
+    transfers(reqs, rsps, "first access after the fabric reset");
+    foreach (rsps[p])
+      if (rsps[p].rdata[2] != (p % 2))
+        fail($sformatf("port %0d SATURATED %0d after the fabric reset", p, rsps[p].rdata[2]));
+
+    // both resets
+    fork
+      pulse_core_reset(80.0);
+      pulse_fabric_reset(40.0);
+    join
+    wait_fabric(4);
+    wait_cleared("both resets");
+    for (int p = 0; p < 4; p++)
+      expect_flags(p, 0, 0, "after both resets");
+
+    // core reset with clips in flight
+    foreach (clipping[i]) begin
+      int p;
+      p = clipping[i];
+      load_clip_terms(p);
+      clip_case(p, 8192, 0, 0, 0, 1, 1, 0);
+      wr(part_addr(p, CTRL), 32'd1, "enable");
+      for (int n = 0; n < 12; n++)
+        code_plan[p].push_back(1);
+      start_traffic(p, CODE_PLAN, ERROR_NONE, 26);
+    end
+    wait_cycles(5 * SYMBOL);
+    after_strobe(3, 12);
+    assert_core_reset();
+    wait_fabric(5);
+    #0.5;
+    fork
+      begin
+        #1.0;
+        release_core_reset();
+      end
+    join_none
+    reqs.delete();
+    for (int i = 0; i < 4; i++)
+      reqs.push_back(request(0, part_addr(1 + 2 * (i % 2), STATUS)));
+    ahb_start_now = 1;
+    bus(reqs, rsps);
+    foreach (rsps[i])
+      if (!rsps[i].done || (!rsps[i].err && rsps[i].rdata[2]))
+        fail($sformatf("read %0d after the core reset: %s 0x%08h", i, rsps[i].done ? "data" : "no answer", rsps[i].rdata));
+    if (rsps[3].err)
+      fail("last read after the core reset answered ERROR");
+    wait_cleared("core reset");
+    wait_cycles(4 * SYMBOL);
+    for (int p = 0; p < 4; p++)
+      expect_flags(p, 0, 0, "after the core reset");
+    stop_all_traffic();
+  endtask
+
   // MAIN
 
   initial begin : main
@@ -2931,6 +3285,7 @@ module nlec_tb;
         "both_resets":  ;
         "corner":       test_corner();
         "scorer":       test_scorer();
+        "saturated":    test_saturated();
         default:        run_case(tests[i]);
       endcase
     end

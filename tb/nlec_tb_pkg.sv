@@ -128,6 +128,9 @@ package nlec_tb_pkg;
     int          update_count;
     int          pass_count;
     bit          overrun;
+    bit          saturated;
+    bit          saturated_known;   // false once a pass in doubt or a clear against a clip leaves it open
+    longint      clip_cycle;        // strobe of the last enabled pass that clipped or may have
     bit          has_last;
     longint      last_cycle;
     bit          error_fresh;
@@ -166,6 +169,9 @@ package nlec_tb_pkg;
       update_count = 0;
       pass_count = 0;
       overrun = 0;
+      saturated = 0;
+      saturated_known = 1;
+      clip_cycle = -1000;
       has_last = 0;
       last_cycle = 0;
       error_fresh = 0;
@@ -284,9 +290,18 @@ package nlec_tb_pkg;
             known = 0;
           acc += longint'(sext(bank[address][31:16], 16)) * longint'(p);
         end
-      if (enable)
-        replica = sat(acc >>> out_shift, 14);
-      else
+      if (enable) begin
+        longint shifted;
+        shifted = acc >>> out_shift;
+        replica = sat(shifted, 14);
+        if (!known || longint'(replica) != shifted)
+          clip_cycle = cycle;
+        if (known && longint'(replica) != shifted) begin
+          saturated = 1;
+          saturated_known = 1;
+        end else if (!known && !saturated)
+          saturated_known = 0;
+      end else
         replica = 0;
       replica_known = enable ? known : 1;
 
