@@ -189,6 +189,7 @@ module nlec_port
 
   // SEQUENCER
   logic                     window_shift;
+  logic [CODE_W-1:0]        window_code;
   logic [LAG_W-1:0]         window_lag;
   logic                     slot_issue;
   logic                     slot_update;
@@ -217,6 +218,7 @@ module nlec_port
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .tx_valid           (tx_valid_q),
+    .tx_code            (tx_code_q),
     .err_valid          (err_valid_q),
     .err_data           (err_data_q),
     .enable             (enable),
@@ -237,6 +239,7 @@ module nlec_port
     .pass_start         (pass_start),
     .overrun            (overrun),
     .window_shift       (window_shift),
+    .window_code        (window_code),
     .window_lag         (window_lag),
     .slot_issue         (slot_issue),
     .slot_update        (slot_update),
@@ -266,7 +269,7 @@ module nlec_port
     .rst_n   (core_rst_n),
     .scan_en (scan_en),
     .shift   (window_shift),
-    .code    (tx_code_q),
+    .code    (window_code),
     .lag     (window_lag),
     .current (current),
     .lagged  (lagged)

@@ -8,6 +8,7 @@ module nlec_sequencer
 
   // STROBES
   input  logic                   tx_valid,
+  input  logic [CODE_W-1:0]      tx_code,
   input  logic                   err_valid,
   input  logic [ERROR_W-1:0]     err_data,
 
@@ -34,6 +35,7 @@ module nlec_sequencer
   output logic                   pass_start,
   output logic                   overrun,
   output logic                   window_shift,
+  output logic [CODE_W-1:0]      window_code,
   output logic [LAG_W-1:0]       window_lag,
   output logic                   slot_issue,
   output logic                   slot_update,
@@ -77,6 +79,7 @@ module nlec_sequencer
   logic                   pass_step;
   logic [LAG_W-1:0]       pass_lag;
   logic [ERROR_W-1:0]     pass_error;
+  logic [CODE_W-1:0]      pass_code;
 
   logic [6:1]             first_chain;
   logic [7:1]             last_chain;
@@ -145,6 +148,8 @@ module nlec_sequencer
   end
 
   // PASS SNAPSHOT
+  // The window shifts in the code taken here, because tx_code loads on every strobe and an overrun in the cycle
+  // after the accept would replace it before slot 0 issues.
   // The gate is open during reset, so the gated flops also reset when rst_n is low from time zero.
   nlec_clock_gate u_snapshot_gate (
     .clk       (clk),
@@ -171,12 +176,14 @@ module nlec_sequencer
     pass_step <= step;
     pass_lag <= lag;
     pass_error <= err_data;
+    pass_code <= tx_code;
   end
 
   // SLOT ISSUE
   // The window shifts at the end of slot 0's issue cycle. Slot 15 selects its codes in the cycle after its
   // issue, and the next pass issues its slot 0 no earlier than that cycle, so every slot of a pass sees one window.
   assign window_shift = first_slot;
+  assign window_code = pass_code;
   assign window_lag = pass_lag;
   assign slot_issue = issuing && pass_enable;
   assign slot_update = pass_update;
