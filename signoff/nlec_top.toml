@@ -55,7 +55,7 @@ from = ["u_ahb.cross_addr[*]_reg", "u_ahb.cross_write_reg", "u_ahb.cross_wdata[*
 reason = "held address, write data and read data, loaded only while the handshake is idle and taken after the synchronized request or acknowledge"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the core reset reaches the fabric domain only through the slave's reset synchronizer"
+reason = "the slave samples the core reset as data through two fclk flops without reset, which test mode bypasses"
