@@ -10,8 +10,9 @@ set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
 # TEST MODE
-# Scan shift holds the enable and test mode on, so the internal resets follow rst_n.
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# Test mode is held on, so the internal resets follow rst_n. scan_en is left free, so that its switching between
+# shift and capture is timed from its input delay below, along with the capture paths.
+set_case_analysis 1 [get_ports scan_mode]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_2 [all_inputs]

@@ -5,7 +5,7 @@ set ::flow_scan_enable_free 1
 source constraints/nlec_top.func.sdc
 
 # SCAN ENABLE AND TEST MODE
-# scan_en and scan_mode are held low in functional mode and switch only at the 50 ns shift period, where the shift
-# constraints time them. Their setup at the functional period is left out of the flow's repair, and their hold
-# stays timed.
+# scan_en is held low in functional mode and switches only at the 50 ns shift period, where the shift constraints
+# time it. scan_mode is static, set before a test and held through it, and both modes hold it by case analysis.
+# Their setup at the functional period is left out of the flow's repair, and their hold stays timed.
 set_false_path -setup -from [get_ports {scan_en scan_mode}]

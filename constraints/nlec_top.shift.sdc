@@ -13,9 +13,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # MODE
-# Scan shift makes every flop take its scan input.
-set_case_analysis 1 [get_ports scan_en]
-# Test mode passes the reset pins straight to the flops, around the synchronizers.
+# Test mode passes the reset pins straight to the flops, around the synchronizers. scan_en is left free, so that
+# its switching between shift and capture is timed from its input delay below, along with the capture paths.
 set_case_analysis 1 [get_ports scan_mode]
 
 # DRIVERS AND LOADS

@@ -133,8 +133,8 @@ check-port: $(PORT)/3_2_place.odb
 	$(call port_run,check_floorplan,env ODB=$< $(port_openroad) flow/check_floorplan_port.tcl)
 
 # Each check must fail on a bad input: a bank in the wrong orientation and a spare group removed for the floorplan
-# check, and an unmatched constraint, an unconstrained endpoint, an illegal macro and an open supply pin for the CI
-# checks.
+# check, an unmatched constraint, an unconstrained endpoint, an illegal macro and an open supply pin for the CI
+# checks, and shift constraints that hold scan_en for the scan enable check.
 test-check-port: $(PORT)/3_1_global_place.odb
 	@mkdir -p $(PORT)/tests
 	env ODB=$< OUT=$(PORT)/tests/bad_bank.odb $(port_openroad) tests/cases/nlec_port_bad_bank.tcl \
@@ -168,6 +168,11 @@ test-ci-port: $(PORT)/3_1_global_place.odb
 	    fi; \
 	    echo "$$label: $$(grep -m1 -A1 MISS $(PORT)/tests/ci.log | tr '\n' ' ' | cut -c1-160)"; \
 	done
+	@if env DESIGN=nlec_port ODB=$< SDC=tests/cases/nlec_port_scan_en_held.sdc $(port_openroad) \
+	        flow/check_scan_enable.tcl > $(PORT)/tests/scan_enable_held.log 2>&1; then \
+	    echo "check_scan_enable.tcl passed shift constraints that hold scan_en"; exit 1; \
+	fi
+	@echo "scan_en held: $$(grep -m1 MISS $(PORT)/tests/scan_enable_held.log | cut -c1-160)"
 
 # CI
 # Synthesis through global placement, then the constraints in every mode, the macros, the supplies and the
@@ -177,6 +182,8 @@ ci-port: $(PORT)/3_1_global_place.odb
 	$(call port_run,ci_shift,env ODB=$< MODE=shift $(port_openroad) $(PORT_FLOW)/ci.tcl)
 	$(call port_run,ci_flow,env ODB=$< MODE=flow $(port_openroad) $(PORT_FLOW)/ci.tcl)
 	$(call port_run,ci_floorplan,env ODB=$< $(port_openroad) flow/check_floorplan_port.tcl)
+	$(call port_run,ci_scan_enable,env DESIGN=nlec_port ODB=$< SDC=constraints/nlec_port.shift.sdc $(port_openroad) \
+	    flow/check_scan_enable.tcl)
 	$(MAKE) --no-print-directory test-check-port test-ci-port
 	@cat $(PORT)/logs/*.seconds
 

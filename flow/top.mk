@@ -125,14 +125,19 @@ top-report: $(TOP)/5_place.odb
 # CHECKS
 check-top: $(TOP)/5_place.odb
 	$(call top_run,check_floorplan,$(TOP_ENV) ODB=$< $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan_top.tcl)
+	$(call top_run,check_scan_enable,$(TOP_ENV) DESIGN=nlec_top ODB=$< SDC=constraints/nlec_top.shift.sdc $(top_openroad) \
+	    flow/check_scan_enable.tcl)
 
 check-top-final: $(TOP)/6_final.odb
 	$(call top_run,check_floorplan_final,$(TOP_ENV) ODB=$< $(OPENROAD) -no_init -no_splash -exit \
 	    flow/check_floorplan_top.tcl)
+	$(call top_run,check_scan_enable_final,$(TOP_ENV) DESIGN=nlec_top ODB=$< SDC=constraints/nlec_top.shift.sdc \
+	    $(top_openroad) flow/check_scan_enable.tcl)
 
 # The check must fail on a database with a partition in the wrong orientation, a cell in the fuse keep-out, a
 # table's capture flop moved away from its pin, no Metal2 obstruction over u_port3, one partition scan register
 # moved away from its partition and another taken off its chain, and on one without the spare groups near a flop.
+# The scan enable check must fail on shift constraints that hold scan_en.
 test-check-top: $(TOP)/5_place.odb
 	@mkdir -p $(TOP)/tests
 	printf '%s\n' 'read_db $<' 'set block [ord::get_db_block]' \
@@ -170,6 +175,11 @@ test-check-top: $(TOP)/5_place.odb
 	    echo "check_floorplan_top passed a top without the spare groups around u_port0's first scan register"; exit 1; \
 	fi
 	@grep -h "MISS.*spare" $(TOP)/tests/check_no_spare_group.log
+	@if $(TOP_ENV) DESIGN=nlec_top ODB=$< SDC=tests/cases/nlec_top_scan_en_held.sdc $(top_openroad) \
+	        flow/check_scan_enable.tcl > $(TOP)/tests/scan_enable_held.log 2>&1; then \
+	    echo "check_scan_enable.tcl passed shift constraints that hold scan_en"; exit 1; \
+	fi
+	@echo "scan_en held: $$(grep -m1 MISS $(TOP)/tests/scan_enable_held.log | cut -c1-160)"
 
 # The routed part must fail on a DEF with one signal wire, in its NETS section, put into the fuse keep-out 50 um
 # inside the die's south-east corner.
