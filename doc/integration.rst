@@ -66,12 +66,24 @@ therefore routes no signal across the block, except in the fuse keep-out (see be
      - ``fclk``
      - 8.0 (``frst_n``)
      - 20
-   * - ``scan_en``, ``scan_mode``, ``scan_in[17:0]``, ``scan_out[17:0]``
+   * - ``scan_in[17:0]``, ``scan_out[17:0]``
      - north, over the east column
      - Metal2 and Metal4 alternating, 1.92 um
      - ``clk``
      - 3.0
      - 20
+   * - ``scan_en``
+     - north, over the east column
+     - Metal2 and Metal4 alternating, 1.92 um
+     - ``clk`` and ``fclk``
+     - held at 0
+     - 20
+   * - ``scan_mode``
+     - north, over the east column
+     - Metal2 and Metal4 alternating, 1.92 um
+     - none (static)
+     - held at 0
+     - held at 1
    * - ``scan_in[18]``, ``scan_out[18]``
      - north, over the east column
      - Metal2 and Metal4 alternating, 1.92 um
@@ -81,8 +93,10 @@ therefore routes no signal across the block, except in the fuse keep-out (see be
 
 Every budget is an input or output delay counted from the mean clock arrival at the top's registers of that
 clock (see Clocks), and the minimum delay is 0 ns everywhere. The constraints assume that every input is driven
-by sg13g2_buf_2, and load the outputs with 10 fF and the AHB outputs with 20 fF. ``scan_en`` and ``scan_mode``
-are held at 0 in ``func`` and at 1 in ``shift``, so no path is timed from them.
+by sg13g2_buf_2, and load the outputs with 10 fF and the AHB outputs with 20 fF. ``scan_mode`` is static, set
+before a test and held through it, so it is held at 0 in ``func`` and at 1 in ``shift``. ``scan_en`` is held at 0
+in ``func``. In ``shift`` it is free, and its switching between shift and capture is timed at the 50 ns clocks
+from its 20 ns budget to every scan flop, clock gate and partition.
 
 The west pins run from north to south in the groups of port 0 and port 2, then ``clk`` and ``rst_n``, then port
 3 and port 1. Each port's group lists its transmit and error inputs first and its replica last, most significant
@@ -267,8 +281,9 @@ must do:
 - ``frst_n`` (fabric) is asserted asynchronously and must be released on a rising edge of ``fclk``, as AHB-Lite
   requires of HRESETn, within the 8 ns input budget. It must stay low for at least 40 ns, two ``fclk`` cycles.
   The slave serves an access in the first ``fclk`` cycle after the release.
-- Either reset may be applied alone while the other domain runs. After ``rst_n`` rises, the slave answers core
-  accesses with ERROR until it sees the core out of reset, two ``fclk`` edges later, and the score tables are not
+- Either reset may be applied alone while the other domain runs. The slave samples ``rst_n`` through a two-flop
+  synchronizer on ``fclk``. A transfer that starts at the first or second rising edge of ``fclk`` after ``rst_n``
+  rises is answered with ERROR, and one that starts at the third or later is served. The score tables are not
   accessible until the scorer has cleared them (256 ``clk`` cycles).
 - With ``scan_mode`` at 1 the reset pins reach the flops directly, around the synchronizers. The tester must
   therefore hold ``rst_n`` and ``frst_n`` high while it shifts.
@@ -277,8 +292,8 @@ Scan
 ----
 
 Every flop is on a chain, and each chain stays in one clock domain, so no chain needs a lockup latch. The chains
-run from ``scan_in[n]`` to ``scan_out[n]`` on the north edge. ``shift`` holds ``scan_en`` and ``scan_mode`` at
-1 and runs both clocks at 50 ns (20 MHz). Lengths in run signoff-3:
+run from ``scan_in[n]`` to ``scan_out[n]`` on the north edge. ``shift`` holds ``scan_mode`` at 1, leaves
+``scan_en`` free and runs both clocks at 50 ns (20 MHz). Lengths in run signoff-3:
 
 .. list-table::
    :header-rows: 1
@@ -337,8 +352,8 @@ line it cannot read, or a port that one report lists and another does not.
 Notes on the table:
 
 - ``cfg_addr[11]`` is driven low by the register block, because the windows address 2,048 words, and synthesis
-  holds it with a tie cell beside each partition, so no path is timed through it. ``scan_en`` and ``scan_mode``
-  are held constant in both modes.
+  holds it with a tie cell beside each partition, so no path is timed through it. ``scan_mode`` is held in both
+  modes and ``scan_en`` in ``func``.
 - The partition scan pins are driven by and drive the top's scan registers beside them, so they use at most
   0.859 ns (inputs) and 1.647 ns (outputs) of the 4.5 ns share in ``func`` (run release-4). Without those
   registers (run release-1) the wire from the north pins had taken up to 5.519 ns, 1.019 ns over the share.

@@ -61,9 +61,11 @@ the fresh error::
 
 The word is written back as ``{c'[23:0], age'[7:0]}`` and the entry's ``NEW`` bit is cleared. When ``weak`` holds,
 ``RETIRE_AGE`` is not 0 and ``age' >= RETIRE_AGE``, the entry is retired. Its ``VALID`` bit is cleared, the other
-fields stay as they were, and its slot is free from the next pass on. ``UPDATE_COUNT`` is an 8-bit count of the
-passes that ran an update since core reset, taken at the pass start and incremented after the pass. A pass
-without a fresh error changes no word, no age and no entry.
+fields stay as they were, and its slot is free from the cycle after its pass issues its last slot, or from the
+cycle after the retirement if that is later. ``UPDATE_COUNT`` is an 8-bit count of the passes that ran an update
+since core reset, taken at the pass start and incremented after the pass. A pass with a fresh error on an enabled
+port with ``ADAPT`` set counts as one that ran an update, whether or not it has a valid entry. A pass without a
+fresh error changes no word, no age and no entry.
 
 The codes of symbols before the first transmit strobe count as 0 in the lagged window too.
 
@@ -268,14 +270,16 @@ Global registers
      - ``SCORE_STATUS``
      - RO
      - [0] CLEARED, [1] STOPPED, [5:4] PORT, [31:16] PROMOTIONS
-     - 0
+     - STOPPED 1, the rest 0
 
 Bits that a field does not name read 0 and ignore writes. A write to ``ID`` or ``SCORE_STATUS`` is ignored. The
 words 0x14 to 0x1C are reserved. They read 0 and ignore writes, with OKAY.
 
-``ERR_LAG`` drives every partition's ``cfg_lag`` and the scorer, which takes it one cycle later. ``CLEARED`` is set
-when the clear after core reset has finished. ``STOPPED`` is high while ``RUN`` is 0 and no sweep or command is in
-progress. ``PORT`` is the port served last. ``PROMOTIONS`` counts accepted promotions and wraps.
+``ERR_LAG`` drives every partition's ``cfg_lag`` and the scorer, which takes it one cycle later and applies it at
+once. Write ``ERR_LAG`` only while ``STOPPED`` is 1, because a write during a fill or sweep leaves that sweep's
+scores undefined. ``CLEARED`` is set when the clear after core reset has finished. ``STOPPED`` is high while
+``RUN`` is 0 and no sweep or command is in progress. ``PORT`` is the port whose turn began last, a turn in progress
+or dropped included. ``PROMOTIONS`` counts accepted promotions and wraps.
 
 Score tables
 ^^^^^^^^^^^^
@@ -290,12 +294,14 @@ Candidate scorer
 ----------------
 
 After core reset the scorer writes 0 to every word of all four tables (256 cycles, side by side), sets
-``CLEARED``, and only then starts sweeping. While ``RUN`` is 1 it serves the ports in ``PORT_MASK`` in turn (0, 1,
-2, 3, 0, ...). For the port ``p`` that it serves:
+``CLEARED``, and only then starts its first fill. While ``RUN`` is 1 it serves the ports in ``PORT_MASK`` in turn
+(0, 1, 2, 3, 0, ...), from the port after the one whose turn began last, also when ``RUN`` rises again, and from
+port 0 after core reset. For the port ``p`` that it serves:
 
 1. It fills its own lagged window from port ``p``'s west-edge transmit registers, which takes ``L + 14``
    accepted transmit strobes of that port. At each strobe it also takes port ``p``'s last error, so that the pair
-   (error, window) matches the one that the partition uses.
+   (error, window) matches the one that the partition uses. When no error strobe came in that interval, the
+   scorer keeps the last error that it took, while the partition updates nothing.
 2. It sweeps words 0 to 221, one word every two cycles (444 cycles, about 28 symbols). For each term ``t`` of the
    word::
 
@@ -312,7 +318,9 @@ After core reset the scorer writes 0 to every word of all four tables (256 cycle
 
 A port that sends no transmit strobe for 1,024 cycles (64 symbols) while it is being filled is dropped for that
 turn, and the scorer moves to the next port. When ``RUN`` falls, the scorer finishes the current sweep and its
-command and then stops. The partition is the only owner of the active set, so the scorer never reads the lists.
+command and then stops. A sweep uses ``LEAK`` and ``SCORE_SHIFT`` as they stand at each word's visit and
+``PROMOTE_LEVEL`` as it stands at the sweep's end, and ``PORT_MASK`` is read when a turn starts. The partition is
+the only owner of the active set, so the scorer never reads the lists.
 
 Partition ports
 ---------------
@@ -425,9 +433,10 @@ Partition registers
    * - 0x006
      - ``STATUS``
      - RW1C / RO
-     - [0] OVERRUN (sticky, a write of 1 clears it), [1] BUSY, [2] SATURATED (sticky, a write of 1 clears it,
-       from release 1.4), [10:4] ACTIVE (valid entries, 0 to 48), [18:16] FREE (lanes with a free slot, whether
-       the port is enabled or not)
+     - [0] OVERRUN (sticky, a write of 1 clears it), [1] BUSY, [2] SATURATED (sticky, a write of 1 clears it),
+       [10:4] ACTIVE (valid entries, 0 to 48), [18:16] FREE (lanes with a free slot, whether the port is enabled
+       or not). ACTIVE drops when an entry retires. Its slot counts in FREE from the cycle after its pass issues
+       its last slot, or after the retirement if that is later.
      - FREE 0x7, the rest 0
    * - 0x007
      - ``PASS_COUNT``
@@ -448,9 +457,9 @@ Partition registers
 
 Any other address is answered with ``cfg_err``, and a read returns 0. Bits that a field does not name read 0.
 Writes to ``PASS_COUNT`` and to the read-only ``STATUS`` fields are ignored. ``BUSY`` is high while a pass is
-being issued or its updates are still in the pipeline.
+being issued or its updates are still in the pipeline. A disabled pass does not set ``BUSY``.
 
-``SATURATED`` was added in release 1.4 by ECO 1. In earlier releases bit 2 of ``STATUS`` reads 0 and ignores writes.
+In release 1.2 and earlier, bit 2 of ``STATUS`` reads 0 and ignores writes.
 A replica is clipped when ``acc >>> OUT_SHIFT`` lies outside the range of ``saturate_14``, which then changes its
 value. The flag records that a clipped replica left the port. Each pass is judged with the ``ENABLE`` and
 ``OUT_SHIFT`` that it took at its start. A pass that started enabled sets the flag when its replica is clipped, even
@@ -464,8 +473,9 @@ flag as it stood before the edge that raises its ``cfg_ack``. Core reset clears 
 
 ``LIST`` and ``BANK`` accesses are answered with ``cfg_err`` while ``ENABLE`` is 1. Once ``ENABLE`` is 0, such an
 access waits until the last enabled pass has left the pipeline (``BUSY`` low) and is then performed. A ``LIST``
-write with VALID set gets NEW set, and is answered with ``cfg_err``, changing nothing, when another valid entry of
-the same lane has the same ADDR. A ``LIST`` write with VALID clear frees the entry.
+write stores every field as written and sets NEW to the VALID bit written, so a write with VALID clear frees the
+entry. A ``LIST`` write with VALID set is answered with ``cfg_err``, changing nothing, when another valid entry of
+the same lane has the same ADDR.
 
 Settings and the pass
 ^^^^^^^^^^^^^^^^^^^^^
@@ -511,8 +521,8 @@ Where requests meet
    * - a command during slot issue
      - applied in the last slot's cycle, so the next pass includes it
    * - a command against a retirement in the same pass
-     - the retiring entry is still valid when a command is applied during its pass, so it counts as a duplicate
-       or occupied slot. Once retired, its slot may be taken by the next command.
+     - the retiring entry still holds its slot and address for a command applied during its pass, so it counts
+       as a duplicate or occupied slot. Once its slot is free, the next command may take it.
    * - a command and an AHB list write
      - cannot meet, because list writes are accepted only while disabled, and commands are then refused
    * - a term retired in one pass and promoted into the next
@@ -550,14 +560,19 @@ Both resets assert asynchronously.
      - asynchronous, and the top releases it to the partitions, scorer and register block through its own
        two-flop synchronizer, in the same ``clk`` cycle everywhere
      - the core domain returns to its reset values (lists empty, windows zero, registers as listed, score tables
-       cleared again after release). The slave answers every core access with ERROR until 2 ``fclk`` edges after
-       release, and a waiting transfer ends with ERROR.
+       cleared again after release). The slave sees the fall and the rise at the second rising edge of ``fclk``
+       after each, answers every core access in between with ERROR, and ends a waiting transfer with ERROR.
    * - ``frst_n`` alone
      - 40 ns (2 ``fclk`` cycles)
      - synchronous to the rising edge of ``fclk``, as AHB requires of HRESETn
      - the AHB slave returns to idle with ``hreadyout`` high. The core domain keeps running, and an access it has
        started completes without being answered.
 
-An access in the first ``fclk`` cycle after ``frst_n`` rises is served normally. An access in the first cycles
-after ``rst_n`` rises is answered with ERROR until the slave sees the core out of reset, and normally after that.
-A bank word is not reset, and the first update of a new entry writes it.
+An access in the first ``fclk`` cycle after ``frst_n`` rises is served normally. A transfer that starts at the
+first or second rising edge of ``fclk`` after ``rst_n`` rises is answered with ERROR, and one that starts at the
+third or later is served. The slave samples ``rst_n`` through a two-flop synchronizer, so a rise too close to an
+edge to meet its setup time can count one edge later. A transfer that waits when ``rst_n`` falls gets the first
+cycle of its ERROR at the third rising edge of ``fclk`` after the fall, unless the core's answer reaches the slave
+first, in which case it completes with that answer.
+A bank word is not reset, and the first update of a new entry writes it. A bank word whose write-back is in
+flight when ``rst_n`` falls is undefined afterwards.

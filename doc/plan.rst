@@ -146,8 +146,9 @@ Clocks, resets and test
      - 0.05 ns
 
 The two clocks are asynchronous. The only paths between them are the four-phase handshake (request and
-acknowledge through two-flop synchronizers, held address, data and read data) and the core reset's synchronizer
-in the fabric domain. Each crossing is bounded by a maximum delay of one period of the capturing clock (7.5 ns into
+acknowledge through two-flop synchronizers, held address, data and read data) and the core reset, which the
+slave samples as data through two ``fclk`` flops without reset, so that a fabric reset alone does not hide a
+running core. Each crossing is bounded by a maximum delay of one period of the capturing clock (7.5 ns into
 the core and 20 ns into the fabric in ``func``, 50 ns in ``shift``), with the clock latencies left out, and hold
 is not checked between the two clocks.
 
@@ -163,8 +164,9 @@ through one top register on each side (``nlec_scan_stage``), placed beside the p
 from the north scan pins is timed between the pins and those registers, within the top's own period, and the
 partition's scan ports see only a short wire from a register, as their budgets assume. ``scan_en`` selects shift,
 and ``scan_mode`` passes the reset pins to the flops during test. The clock gates (sg13g2_slgcp_1 behind
-``nlec_clock_gate``) take ``scan_en`` on their test enable. The ``shift`` mode holds ``scan_en`` and ``scan_mode``
-at 1 and runs both clocks at 50 ns, and ``func`` holds them at 0.
+``nlec_clock_gate``) take ``scan_en`` on their test enable. The ``shift`` mode holds ``scan_mode`` at 1, leaves
+``scan_en`` free so that its switching is timed from its input delay, and runs both clocks at 50 ns. ``func`` holds
+both at 0.
 
 Timing budgets
 --------------

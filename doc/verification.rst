@@ -279,32 +279,29 @@ are listed under "Not tested".
 Decisions where the specification leaves room
 ---------------------------------------------
 
-- A pass with a fresh error on an enabled port with ADAPT set counts in UPDATE_COUNT even when the list is empty.
-- SCORE_STATUS is checked only after CLEARED is set. The reset value of 0 and the definition of STOPPED disagree
-  during the clear.
+- SCORE_STATUS is checked only after CLEARED is set.
 - After ``rst_n`` rises, ERROR is accepted for a transfer taken at the first or second ``fclk`` edge, and OKAY is
   required from the third. With ``scan_mode`` high, OKAY is required from the first, and every transmit strobe
   after the release must start a pass.
 - An ERROR for a bad size, a bad alignment, an unmapped address or a core in reset must come without wait states.
-- A LIST write with VALID clear keeps the written fields, and its NEW bit is not checked.
+- The NEW bit that a LIST write with VALID clear leaves is not checked.
 - A transmit strobe within four core cycles after ``rst_n`` rises may or may not start a pass. Its replica, if
   any, must be 0 and on time.
 - The scorer's error for a window is the last error at the pins before that window's transmit strobe. The
   random-score check depends on this pairing.
 
-ECO 1 bench
------------
+Saturation flag
+---------------
 
-ECO 1 (STATUS bit 2, SATURATED) changes the RTL, the reference model and the bench through patches that make
-applies to a copy (``eco/rtl.patch`` and ``eco/bench.patch``). The patched bench adds the run ``saturated``, which
-shares the entry of ``fabric_reset`` because sign-off takes at most twelve runs. It drives one pair product per lane
+The run ``saturated`` tests STATUS bit 2 (SATURATED). It shares the entry of ``fabric_reset``, because sign-off
+takes at most twelve runs. It drives one pair product per lane
 so that the sum is known, and checks the bit at the range's edges (8,191 and -8,192 set nothing, 8,192 and -8,193
 set it, and so do sums that truncation would wrap), with OUT_SHIFT at 2, 15 and 16, held across passes, cleared by a
 write of 1 apart from OVERRUN, a clip against the clearing write in 3 clock phases and 32 steps, ENABLE cleared and
 set against two passes in 48 steps each way, passes started disabled, and each reset. The register model predicts
-bit 2 on every STATUS read of every run, and ``workload`` fails if any of its replicas clipped. All twelve entries
-passed on the patched RTL through sign-off's bench check (variant ``nlec_port-eco1``). On the base RTL
-``saturated`` fails (bit 2 reads 0), and so do ``lag3`` and ``corner``, whose stimulus clips.
+bit 2 on every STATUS read of every run, and ``workload`` fails if any of its replicas clipped. On the RTL of
+release 1.2, which has no flag, ``saturated`` fails (bit 2 reads 0), and so do ``lag3`` and ``corner``, whose
+stimulus clips.
 
 Not tested
 ----------
