@@ -339,4 +339,6 @@ Not tested
   check shifts through every chain with the spare flops in it.
 - Scan shift and timing. The project's scan check simulates shift through every chain of both levels
   (``check-scan-port`` and ``check-scan-top``, both passed in release-4). Timing is left to sign-off and to the
-  flat timing run, which in release-4 closes on both view sets with every partition port within its budget.
+  flat timing run, which in release-4 closes on both view sets with every partition port within its budget. The
+  scan enable check (``flow/check_scan_enable.tcl``, in CI for the placed partition and in the top's floorplan
+  checks) fails unless ``shift`` times a path from ``scan_en`` to every scan flop, clock gate and partition.
