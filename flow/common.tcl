@@ -121,6 +121,31 @@ proc supply_connections {} {
 }
 
 # A constraint that matches nothing stops the run.
+# repair_timing can string dozens of rebuffer cells in series on a side path and then fail on it. Such series
+# buffers are removed, and the caller repairs the path again by sizing. remove_buffers strips every buffer when its
+# list is empty, so it only runs on a list that was found.
+proc remove_series_rebuffers {} {
+    set block [ord::get_db_block]
+    set series {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {$load ne $inst && [string match rebuffer* [$load getName]]
+                    && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+                lappend series [$inst getName]
+            }
+        }
+    }
+    puts "series rebuffer cells: [llength $series]"
+    if {[llength $series]} {
+        remove_buffers {*}$series
+    }
+    return [llength $series]
+}
+
 proc read_sdc_strict {sdc} {
     tee -quiet -variable messages [list read_sdc $sdc]
     puts -nonewline $messages

@@ -129,8 +129,13 @@ detailed_placement
 estimate_parasitics -placement
 
 # TIMING REPAIR
-# Setup first, then hold at both corners. The hold delay cells land mostly on the bank input pins.
+# Setup first, then hold at both corners. The hold delay cells land mostly on the bank input pins. The repair after
+# the tree had left ten rebuffer cells in series (1.2 ns) on the list's write path, so they go as at placement.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+if {[remove_series_rebuffers]} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone"
+}
 repair_timing -hold -hold_margin $hold_margin
 supply_connections
 

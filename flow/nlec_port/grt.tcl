@@ -46,6 +46,10 @@ foreach round {1 2} {
     global_route -start_incremental
     repair_design -slew_margin $slew_margin
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    if {[remove_series_rebuffers]} {
+        estimate_parasitics -global_routing
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone"
+    }
     repair_timing -hold -hold_margin $hold_margin
     supply_connections
     detailed_placement

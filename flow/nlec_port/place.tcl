@@ -19,26 +19,7 @@ estimate_parasitics -placement
 # Clocks are ideal until the tree is built. The SDC's derates and uncertainty apply.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
-# repair_timing can string dozens of rebuffer cells in series on a side path and then fail on it. The series
-# buffers are removed and the path is repaired again by sizing. remove_buffers strips every buffer when its list
-# is empty, so it only runs on a list that was found.
-set block [ord::get_db_block]
-set series {}
-foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
-    foreach iterm [$net getITerms] {
-        set load [$iterm getInst]
-        if {$load ne $inst && [string match rebuffer* [$load getName]]
-                && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
-            lappend series [$inst getName]
-        }
-    }
-}
-puts "series rebuffer cells: [llength $series]"
-if {[llength $series]} {
-    remove_buffers {*}$series
+if {[remove_series_rebuffers]} {
     estimate_parasitics -placement
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone"
 }
