@@ -6,6 +6,15 @@ load_stage $build_dir/3_1_global_place.odb $flow_sdc $port_macros slow
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
+# CLOCK GATE LEAD
+# Clocks are ideal here, but the tree reaches the clock gates 1.0 to 1.5 ns before the flops' mean arrival (4_cts
+# of the partition rebuilt for the overrun repair), where the list entries' gate enables then failed by 0.75 ns.
+# Setup repair here sees each gate that much early, and the flops behind it at their usual time.
+set clock_gate_lead 1.0
+set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+set_clock_latency -$clock_gate_lead [get_pins -of_objects $clock_gates -filter "name == CLK"]
+set_clock_latency 0.0 [get_pins -of_objects $clock_gates -filter "name == GCLK"]
+
 # ELECTRICAL REPAIR
 repair_design -slew_margin $slew_margin
 supply_connections
