@@ -21,6 +21,16 @@ foreach inst [$block getInsts] {
 }
 set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks]
 
+# CLOCK GATES
+# The tree builder moves each clock gate toward its flops, which left the list entries' gates 160 um from their
+# enable logic. They keep their placed location while the tree is built.
+set clock_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus FIRM
+    lappend clock_gates $inst
+}
+
 # CLOCK TREE
 # The tree has no non-default rules, because repair_timing stops with ODB-0445 on a tree that has them.
 repair_clock_inverters
@@ -30,6 +40,9 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -distance_between_buffers $cts_buffer_distance -repair_clock_nets -apply_ndr none
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+foreach inst $clock_gates {
+    $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 
 # PORT BUDGETS

@@ -2,6 +2,8 @@ source flow/common.tcl
 source flow/nlec_port/settings.tcl
 pin_threads
 
+# The flow's constraints with the scan enable's tree timed.
+set ::flow_scan_enable_tree 1
 load_stage $build_dir/3_1_global_place.odb $flow_sdc $port_macros slow
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
