@@ -335,10 +335,12 @@ clock or scan net, and full scan holds after the change.
 ECO 1 mapping
 ^^^^^^^^^^^^^
 
-ECO 1 (STATUS bit 2, SATURATED) is planned on release 1.3's partition as follows. On the kit's views of the
-partition rebuilt at db68cd7, ``cfg_rdata[2]_reg`` has +0.207 ns of setup, the replica registers that the clip comes
-from +0.952 ns, and the STATUS flag +2.363 ns, so the new terms fit in time if the read-back term keeps off the late
-select.
+ECO 1 (STATUS bit 2, SATURATED) was mapped as a metal-only change of the spare cells of the partition built at
+db68cd7, whose RTL did not hold the bit. The RTL now holds it, so the layout carries it from synthesis, and the
+ECO's patches and tools (``eco/``, ``flow/eco.mk``) are kept outside the build, to be run at commit 61436a3. The
+mapping shows how a group serves a status bit and a read-back term. On the kit's views of that partition,
+``cfg_rdata[2]_reg`` had +0.207 ns of setup, the replica registers that the clip comes from +0.952 ns, and the
+STATUS flag +2.363 ns, so the new terms fit in time if the read-back term keeps off the late select.
 
 - The flag takes the group beside the STATUS flag: its flop, D from the next state, reset from the nearest leaf of
   the core reset. The set term is ``load & enable & !in_range`` (a NAND2 and a NOR2), the clear term is the STATUS
