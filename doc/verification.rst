@@ -342,3 +342,8 @@ Not tested
   flat timing run, which in release-4 closes on both view sets with every partition port within its budget. The
   scan enable check (``flow/check_scan_enable.tcl``, in CI for the placed partition and in the top's floorplan
   checks) fails unless ``shift`` times a path from ``scan_en`` to every scan flop, clock gate and partition.
+- The phase within an ``fclk`` cycle at which ``rst_n`` falls, which the bench, having no delays, cannot vary. The
+  project's reset crossing check (``check-reset-crossing``) simulates the top's netlist with its SDF delays at both
+  corners, ``rst_n`` falling 5 ps apart near an ``fclk`` edge while a read of a stub partition waits, and requires
+  the two-cycle ERROR at every offset. Icarus applies no timing checks, so metastability is not simulated. It fails
+  on the slave of release 1.2 (``test-check-reset-crossing``).

@@ -56,11 +56,11 @@ XRESET_PORT_NETLIST ?= $(call newest_netlist,nlec_port,3_2_place)
 XRESET_TOP_NETLIST ?= $(call newest_netlist,nlec_top,5_place)
 XRESET_RTL = $(shell jq -r '.files[]' designs/nlec_top.json)
 
-.PHONY: checks check-scan-port check-scan-top check-xreset check-gates-top test-check-scan test-check-xreset \
-        test-check-gates
+.PHONY: checks check-scan-port check-scan-top check-xreset check-gates-top check-reset-crossing test-check-scan \
+        test-check-xreset test-check-gates test-check-reset-crossing
 
-checks: check-scan-port check-scan-top check-xreset check-gates-top test-check-scan test-check-xreset \
-        test-check-gates
+checks: check-scan-port check-scan-top check-xreset check-gates-top check-reset-crossing test-check-scan \
+        test-check-xreset test-check-gates test-check-reset-crossing
 
 # $(call passed,LOG) fails unless the log's last line reports no failure.
 passed = tail -1 $(1) | grep -Eq '^[0-9]+ passed, 0 failed$$'
@@ -175,3 +175,88 @@ test-check-gates: $(GATES_PORT_NETLIST) $(GATES_TOP_NETLIST) $(CELL_MODELS)
 	    echo "check-gates-top did not fail the latency spread of a station on one port"; exit 1; \
 	fi
 	@echo "check-gates-top fails on the station on one port, as it must"
+
+# RESET CROSSING
+# A timing simulation of the top's netlist in Icarus with the delays that OpenSTA writes as SDF, with the slow
+# corner's late delays and the fast corner's early ones. A read of a partition register waits, since the partitions
+# are stubs that never answer, and rst_n falls at offsets across an fclk cycle while it waits: 5 ps apart from 2 ns
+# before an edge to 1 ns after it, 250 ps apart in the rest of the cycle, and 5 ps apart again between coarse
+# neighbours whose outcomes differ. Every read must end with the two-cycle ERROR, and the core must be served again
+# after each release. The check takes the top's final database with the corner's extracted parasitics once it
+# exists, else the synthesized netlist with ideal clocks and no wires. The corners run side by side, in about 4
+# minutes on the synthesized netlist and 11 on the final one, where Icarus takes 4 minutes to read the SDF.
+RESET_CROSSING_DESIGN ?= $(firstword $(wildcard $(TOP)/6_final.odb) $(TOP)/1_synth.v)
+RESET_CROSSING_ABSTRACT ?= $(TOP_ABSTRACT)
+RESET_CROSSING_PLUSARGS ?= +fine_ps=5 +coarse_ps=250 +fine_before_ps=2000 +fine_after_ps=1000
+RESET_CROSSING_TIMEOUT ?= 1800
+RESET_CROSSING_DELAYS := slow:max fast:min
+RESET_CROSSING_BENCH := $(CHECK_SCRIPTS)/reset_crossing_tb.sv $(CHECK_SCRIPTS)/nlec_port_stub.sv
+# The kit's cell models with their specify blocks, at 1 ps precision instead of 10 ps, and without the ifnone
+# keyword, which Icarus refuses on an edge path; the path it names then holds unconditionally, as the SDF's
+# unconditional IOPATH does. The SRAM models are used without FUNCTIONAL, so that they keep their specify blocks.
+KIT_CELL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+TIMING_CELL_MODELS := $(CHECKS)/kit_cells.v $(KIT_CELL_DIR)/sg13g2_udp.v
+
+$(CHECKS)/kit_cells.v: $(KIT_CELL_DIR)/sg13g2_stdcell.v
+	@mkdir -p $(@D)
+	sed -e 's|^`timescale 1ns/10ps|`timescale 1ns/1ps|' -e 's|^\(\s*\)ifnone\s*$$|\1// ifnone|' $< > $@
+
+# $(call reset_crossing,NAME,DESIGN,ABSTRACT) writes the netlist and SDF of each corner, simulates the corners side
+# by side, and writes the verdict of both to the log.
+define reset_crossing
+	@rm -rf $(CHECKS)/$(1) && mkdir -p $(CHECKS)/$(1)
+	@pids=""; for pair in $(RESET_CROSSING_DELAYS); do \
+	    corner=$${pair%:*}; dir=$(CHECKS)/$(1)/$$corner; mkdir -p $$dir; \
+	    { env PORT_ABSTRACT=$(3) DESIGN=$(2) CORNER=$$corner NETLIST=$$dir/nlec_top.v SDF=$$dir/openroad.sdf \
+	          NAMES=$$dir/names.txt SPEF=$(if $(filter %.odb,$(2)),$(dir $(2))6_final_kit_$$corner.spef) \
+	          $(OPENROAD) -no_init -no_splash -exit $(CHECK_SCRIPTS)/reset_crossing_sdf.tcl > $$dir/sdf.log 2>&1 \
+	      && python3 $(CHECK_SCRIPTS)/reset_crossing.py sdf $$dir/openroad.sdf $$dir/icarus.sdf \
+	          --report $$dir/sdf_report.txt > /dev/null \
+	      && $(IVERILOG) -g2012 -gspecify -ginterconnect -T$${pair#*:} -s reset_crossing_tb -o $$dir/bench.vvp \
+	          $(RESET_CROSSING_BENCH) $$dir/nlec_top.v $(TIMING_CELL_MODELS) $(MEMORY_MODELS) > $$dir/build.log 2>&1 \
+	      || { echo "$(1) $$corner: no simulation, see $$dir"; exit 1; }; \
+	      timeout $(RESET_CROSSING_TIMEOUT) vvp -n $$dir/bench.vvp -sdf-warn +sdf=$$dir/icarus.sdf +corner=$$corner \
+	          $(RESET_CROSSING_PLUSARGS) > $$dir/simulation.log 2>&1 || true; } & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	python3 $(CHECK_SCRIPTS)/reset_crossing.py verdict --design $(2) \
+	    $(foreach pair,$(RESET_CROSSING_DELAYS),--corner $(CHECKS)/$(1)/$(firstword $(subst :, ,$(pair)))) \
+	    > $(CHECKS)/$(1).log
+	@cat $(CHECKS)/$(1).log
+endef
+
+check-reset-crossing: $(RESET_CROSSING_DESIGN) $(CHECKS)/kit_cells.v
+	$(call reset_crossing,reset_crossing,$(RESET_CROSSING_DESIGN),$(RESET_CROSSING_ABSTRACT))
+	@$(call passed,$(CHECKS)/reset_crossing.log)
+
+# The bad input is the top synthesized with the slave of 2878fc6 (tests/cases/nlec_ahb_slave_reset_sync.sv) in
+# place of rtl/nlec_ahb_slave.sv, in a folder of its own, since the top's synthesis writes to build/nlec_top under
+# the folder it runs in. Some offset must end without the two-cycle ERROR.
+RESET_CROSSING_BAD := $(CHECKS)/reset_crossing_bad_top
+RESET_CROSSING_BAD_SLAVE := tests/cases/nlec_ahb_slave_reset_sync.sv
+RESET_CROSSING_BAD_RUN := $(RESET_CROSSING_BAD)/synth_run
+
+RESET_CROSSING_BAD_FILES = .files |= map(if . == "rtl/nlec_ahb_slave.sv" then "$(RESET_CROSSING_BAD_SLAVE)" else . end) \
+    | if (.files | index("$(RESET_CROSSING_BAD_SLAVE)")) then . else error("no rtl/nlec_ahb_slave.sv") end
+
+$(RESET_CROSSING_BAD)/nlec_top.json: $(TOP_DESIGN)
+	@mkdir -p $(@D)
+	jq -e '$(RESET_CROSSING_BAD_FILES)' $< > $@
+
+$(RESET_CROSSING_BAD)/1_synth.v: $(RESET_CROSSING_BAD)/nlec_top.json $(RESET_CROSSING_BAD_SLAVE) $(TOP_RTL) \
+        $(TOP_ABSTRACT_FILES) $(TOP_COMMON) $(TOP_FLOW)/synth.tcl
+	@rm -rf $(RESET_CROSSING_BAD_RUN)
+	@mkdir -p $(RESET_CROSSING_BAD_RUN)/$(TOP)/reports
+	@ln -s $(CURDIR)/flow $(CURDIR)/rtl $(CURDIR)/tests $(RESET_CROSSING_BAD_RUN)/
+	cd $(RESET_CROSSING_BAD_RUN) && env PORT_ABSTRACT=$(abspath $(TOP_ABSTRACT)) \
+	    DESIGN_JSON=$(abspath $(RESET_CROSSING_BAD)/nlec_top.json) $(YOSYS) -c $(TOP_FLOW)/synth.tcl \
+	    > $(abspath $(RESET_CROSSING_BAD))/synth.log 2>&1 || { tail -25 $(RESET_CROSSING_BAD)/synth.log; exit 1; }
+	@mv $(RESET_CROSSING_BAD_RUN)/$(TOP)/1_synth.v $@
+
+test-check-reset-crossing: $(RESET_CROSSING_BAD)/1_synth.v $(CHECKS)/kit_cells.v
+	$(call reset_crossing,reset_crossing_bad,$(RESET_CROSSING_BAD)/1_synth.v,$(TOP_ABSTRACT))
+	@if $(call passed,$(CHECKS)/reset_crossing_bad.log) \
+	        || ! grep -Eq '^  FAIL +[0-9.]+ ns before edge n\+1: ' $(CHECKS)/reset_crossing_bad.log; then \
+	    echo "check-reset-crossing did not fail a read on the slave with the reset synchronizer"; exit 1; \
+	fi
+	@echo "check-reset-crossing fails on the slave with the reset synchronizer, as it must"
