@@ -1,15 +1,4 @@
 #!/usr/bin/env python3
-"""SDF for Icarus, and the verdict of the reset crossing check.
-
-sdf: OpenSTA's SDF is rewritten into the part that Icarus applies, and every entry that is left out is counted by
-kind. Icarus applies IOPATH and, with -ginterconnect, INTERCONNECT; it skips COND and TIMINGCHECK with a warning,
-cannot match a bit-select of a vector in an IOPATH (the parse stops there) and finds no net for a bit of a
-top-level vector port. The partition stubs have no paths, so their cells and the wires to their pins are left out.
-
-verdict: the corners' sessions, SDF reports and simulation logs into one log, whose last line counts the corners
-that passed and failed. An SDF that does not load, any SDF message of Icarus, a missing verdict or a zero
-clock-to-output delay fails its corner.
-"""
 import argparse
 import collections
 import os

@@ -1,6 +1,3 @@
-# The top's netlist and its delays at one corner, for the reset crossing's timing simulation.
-# DESIGN: the final database (.odb) or the synthesized netlist (.v). SPEF: its parasitics, or empty. CORNER: slow or
-# fast. NETLIST, SDF, NAMES: the files written.
 source flow/common.tcl
 source flow/nlec_top/settings.tcl
 

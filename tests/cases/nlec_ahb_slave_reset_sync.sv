@@ -1,6 +1,4 @@
-// Bad input of check-reset-crossing: rtl/nlec_ahb_slave.sv of 2878fc6, whose core_ready comes from a reset
-// synchronizer that rst_n clears asynchronously and feeds the state and response flops as data. Only this comment
-// and the default of scan_mode differ, so that the file also fits a top that no longer connects scan_mode.
+// The AHB slave of release 1.2, whose core_ready comes from a reset synchronizer that rst_n clears asynchronously.
 module nlec_ahb_slave (
   input  logic        fclk,
   input  logic        frst_n,
