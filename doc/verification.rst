@@ -131,7 +131,9 @@ Runs
        completes, the scorer's command to the silent port is answered and the scorer stops when asked, and the
        other ports go on being scored. Port 1 has room only in lane 0, from slot 4 on, so its promotions must pass
        over the lane's first slots. Every promoted entry holds the delays of its term and NEW, takes the lowest
-       free slot of its lane, and PROMOTIONS counts them.
+       free slot of its lane, and PROMOTIONS counts them. The entry then runs ``overrun``: overruns 1, 2, 14 and
+       15 cycles after an accepted strobe and 1 after another, enabled, disabled, with ADAPT and scored, with no
+       dropped code in a window.
    * - ``+test=scorer``
      - Closed loop on port 0 with binary codes and an echo of the pairs (4, 11), (6, 13) and (5, 10) with gains
        80, -60 and 50, one in each lane, over full-scale stale words. The residual must fall to a sixteenth, and

@@ -241,6 +241,8 @@ module nlec_tb;
   int        tx_interval [4];
   longint    tx_next [4];
   longint    tx_extra [4];
+  longint    tx_at [4][$];         // cycles of further strobes, in order, with codes from next_code
+  bit        tx_overruns [4];      // each regular strobe brings overruns 1, 2, 15, or 1 and 2 cycles after it
   int        tx_gap_after [4];     // one longer gap after the next strobe, 0 for none
   int        tx_symbol [4];
   int        tx_limit [4];
@@ -303,6 +305,7 @@ module nlec_tb;
       tx_interval[p] = SYMBOL;
       tx_next[p] = 0;
       tx_extra[p] = -1;
+      tx_overruns[p] = 0;
       tx_gap_after[p] = 0;
       tx_symbol[p] = 0;
       tx_limit[p] = -1;
@@ -393,6 +396,25 @@ module nlec_tb;
       if (tx_extra[p] == cycle) begin
         send_tx = 1;
         tx_extra[p] = -1;
+      end
+      if (tx_at[p].size() > 0 && tx_at[p][0] < cycle) begin
+        fail($sformatf("bench: port %0d strobe planned for cycle %0d, which has passed", p, tx_at[p][0]));
+        while (tx_at[p].size() > 0 && tx_at[p][0] < cycle)
+          void'(tx_at[p].pop_front());
+      end
+      if (send_tx && symbol >= 0 && tx_overruns[p]) begin
+        if (symbol % 4 != 1)
+          tx_at[p].push_back(cycle + ((symbol % 4 == 2) ? 15 : 1));
+        if (symbol % 4 == 1 || symbol % 4 == 3)
+          tx_at[p].push_back(cycle + 2);
+      end else if (tx_at[p].size() > 0 && tx_at[p][0] == cycle) begin
+        void'(tx_at[p].pop_front());
+        if (!send_tx) begin
+          send_tx = 1;
+          symbol = tx_overruns[p] ? -1 : tx_symbol[p];
+          if (!tx_overruns[p])
+            tx_symbol[p]++;
+        end
       end
       code = send_tx ? next_code(p, symbol) : int'(random32()[7:0]);
       tx_valid[p] = send_tx;
@@ -3227,6 +3249,244 @@ module nlec_tb;
     stop_all_traffic();
   endtask
 
+  // OVERRUN RIGHT AFTER AN ACCEPTED STROBE
+
+  // Terms (0, 0), (1, 1) and (0, 1) in lanes 0, 1 and 2 at the words of their pool indices, in slots that differ
+  // by port. With c_hi = 1 and OUT_SHIFT 0 the replica is x(n)^2, x(n-1)^2 or x(n) x(n-1) of the window exactly.
+  int overrun_terms [LANES];
+
+  function automatic int overrun_entry(int p, int lane);
+    return lane * 16 + (4 * lane + 5 * p + 1) % 16;
+  endfunction
+
+  function automatic int overrun_bank(int lane);
+    return lane * 256 + overrun_terms[lane] / LANES;
+  endfunction
+
+  // Load the three terms on every port and clear their NEW bits with updates of a zero error, in code-0 windows.
+  // Every port is left disabled with ADAPT 0, OUT_SHIFT 0 and retirement off.
+  task automatic load_overrun_terms();
+    // element by element: Verilator 5.046 leaves an assignment pattern of function calls at 0
+    overrun_terms[0] = pair_term(0, 0);
+    overrun_terms[1] = pair_term(1, 1);
+    overrun_terms[2] = pair_term(0, 1);
+    if (overrun_terms[0] != 0 || overrun_terms[1] != 14 || overrun_terms[2] != 1)
+      fail("bench: pool indices of the overrun terms");
+    for (int p = 0; p < 4; p++) begin
+      wr(part_addr(p, RETIRE_AGE), 32'd0, "retirement off");
+      wr(part_addr(p, OUT_SHIFT), 32'd0, "OUT_SHIFT 0");
+      for (int lane = 0; lane < LANES; lane++)
+        put_entry(p, overrun_entry(p, lane), overrun_terms[lane], 32'h0, 0);
+      wr(part_addr(p, CTRL), 32'd3, "enable");
+    end
+    for (int p = 0; p < 4; p++) begin
+      code_plan[p].delete();
+      error_range[p] = 0;
+      start_traffic(p, CODE_PLAN, ERROR_CONSTANT, 26);
+    end
+    wait_cycles(10 * SYMBOL);
+    for (int p = 0; p < 4; p++)
+      tx_on[p] = 0;
+    for (int p = 0; p < 4; p++) begin
+      pause_traffic(p);
+      error_mode[p] = ERROR_NONE;
+      error_range[p] = 2047;
+      wr(part_addr(p, CTRL), 32'd0, "disable");
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!model[p].valid[overrun_entry(p, lane)] || model[p].fresh_entry[overrun_entry(p, lane)])
+          fail($sformatf("bench: port %0d lane %0d entry not valid or still NEW", p, lane));
+        check_read(part_addr(p, LIST + overrun_entry(p, lane)), "term loaded, NEW cleared");
+      end
+    end
+  endtask
+
+  // c_hi of the three terms, written with the port disabled
+  task automatic overrun_coefficients(int p, int c0, int c1, int c2);
+    int values [LANES];
+    values = '{c0, c1, c2};
+    for (int lane = 0; lane < LANES; lane++)
+      wr(part_addr(p, BANK + overrun_bank(lane)), {16'(values[lane]), 16'h0000}, "coefficient");
+  endtask
+
+  // Transmit strobes at the offsets from a cycle a little ahead, with the codes in that order, and with an error
+  // strobe of error_value 3 cycles before each when errors is set. Returns once every replica has left. The
+  // bench compares each replica with its own model, which drops every strobe within 16 cycles of the accepted
+  // one before it, and then checks that the model started the given number of passes, that every one of their
+  // replicas was compared, and STATUS (OVERRUN set) and PASS_COUNT.
+  task automatic overrun_strobes(int p, string name, int offsets[$], int codes[$], int passes,
+                                 bit errors = 0, int error_value = 0);
+    longint base;
+    int checks;
+    int count;
+    if (offsets.size() != codes.size())
+      fail($sformatf("bench: %s: %0d offsets for %0d codes", name, offsets.size(), codes.size()));
+    checks = value_checks;
+    count = model[p].pass_count;
+    code_plan[p].delete();
+    foreach (codes[i])
+      code_plan[p].push_back(codes[i]);
+    code_mode[p] = CODE_PLAN;
+    error_mode[p] = ERROR_NONE;
+    base = core_cycle + 8;
+    tx_at[p].delete();
+    foreach (offsets[i]) begin
+      tx_at[p].push_back(base + offsets[i]);
+      if (errors)
+        plan_error(p, base + offsets[i] - 3, error_value);
+    end
+    while (tx_at[p].size() > 0)
+      wait_cycles(1);
+    pause_traffic(p);
+    if (model[p].pass_count - count != passes)
+      fail($sformatf("bench: %s: own model started %0d passes, expected %0d", name, model[p].pass_count - count, passes));
+    if (value_checks - checks != passes)
+      fail($sformatf("bench: %s: %0d replicas compared for %0d passes", name, value_checks - checks, passes));
+    if (!model[p].overrun)
+      fail($sformatf("bench: %s: own model has OVERRUN clear", name));
+    check_read(part_addr(p, STATUS), {name, ": STATUS"});
+    check_read(part_addr(p, PASS_COUNT), {name, ": PASS_COUNT"});
+    $display("bench: overrun %s on port %0d: %0d strobes, %0d passes, replicas compared", name, p, offsets.size(), passes);
+  endtask
+
+  // Disable the port and fill its window and lag line with count codes of 0, so that each case starts from a
+  // window that no earlier case can have left wrong.
+  task automatic overrun_flush(int p, int count);
+    int codes[$];
+    if (model[p].enable)
+      wr(part_addr(p, CTRL), {30'b0, model[p].adapt, 1'b0}, "disable");
+    for (int n = 0; n < count; n++)
+      codes.push_back(0);
+    send_codes(p, codes);
+  endtask
+
+  task automatic clear_overrun(int p, string name);
+    wr(part_addr(p, STATUS), 32'h0000_0001, {name, ": OVERRUN clear"});
+    check_read(part_addr(p, STATUS), {name, ": OVERRUN cleared"});
+  endtask
+
+  task automatic test_overrun();
+    int offsets[$];
+    int codes[$];
+
+    load_overrun_terms();
+
+    // The case of the fault report: an overrun 1 cycle after the accepted strobe, on an enabled port with ADAPT 0
+    // and OUT_SHIFT 0, the next strobe 20 cycles after the accepted one. With (0, 0) the replicas are 9, 9 and 49;
+    // the overrun's code 50 must not reach the window.
+    overrun_flush(0, WINDOW);
+    overrun_coefficients(0, 1, 0, 0);
+    wr(part_addr(0, CTRL), 32'd1, "enable, ADAPT 0");
+    offsets = '{0, 1, 20, 36};
+    codes = '{3, 50, 3, 7};
+    overrun_strobes(0, "1 cycle, I = J = 0", offsets, codes, 3);
+    clear_overrun(0, "1 cycle, I = J = 0");
+
+    // The same with (1, 1): the window of the strobe at 20 holds x(n-1) = 3, so its replica is 9 (0, 9, 9, 49).
+    overrun_flush(1, WINDOW);
+    overrun_coefficients(1, 0, 1, 0);
+    wr(part_addr(1, CTRL), 32'd1, "enable, ADAPT 0");
+    offsets = '{0, 1, 20, 36, 52};
+    codes = '{3, 50, 3, 7, 5};
+    overrun_strobes(1, "1 cycle, I = J = 1", offsets, codes, 4);
+    clear_overrun(1, "1 cycle, I = J = 1");
+
+    // A disabled port keeps shifting its window, and must drop the overrun the same way. Its replica is 0; once
+    // enabled, (0, 0) + (1, 1) + (0, 1) gives 25 + 9 + 15 = 49 and then 49 + 25 + 35 = 109.
+    overrun_flush(2, WINDOW);
+    overrun_coefficients(2, 1, 1, 1);
+    offsets = '{0, 1};
+    codes = '{3, 50};
+    overrun_strobes(2, "1 cycle, disabled", offsets, codes, 1);
+    wr(part_addr(2, CTRL), 32'd1, "enable, ADAPT 0");
+    offsets = '{0, 16};
+    codes = '{5, 7};
+    overrun_strobes(2, "after the disabled pass", offsets, codes, 2);
+    clear_overrun(2, "1 cycle, disabled");
+
+    // Other spacings: 2 and 15 cycles, 14 and 15 cycles, and overruns 1 cycle after another overrun, with
+    // accepted strobes 20 and 16 cycles apart, on all three terms.
+    overrun_flush(3, WINDOW);
+    overrun_coefficients(3, 1, 1, 1);
+    wr(part_addr(3, CTRL), 32'd1, "enable, ADAPT 0");
+    offsets = '{0, 2, 15, 20, 27, 28, 36, 50, 51, 52, 68};
+    codes = '{3, 50, 60, 4, 70, 80, 5, 90, 100, 6, 2};
+    overrun_strobes(3, "2 to 15 cycles", offsets, codes, 5);
+    clear_overrun(3, "2 to 15 cycles");
+
+    // Every spacing from 1 to 15 cycles, accepted strobes 20 cycles apart, on port 2 with all three terms.
+    overrun_flush(2, WINDOW);
+    wr(part_addr(2, CTRL), 32'd1, "enable, ADAPT 0");
+    offsets.delete();
+    codes.delete();
+    for (int spacing = 1; spacing <= 15; spacing++) begin
+      offsets.push_back(20 * (spacing - 1));
+      codes.push_back(1 + spacing % 7);
+      offsets.push_back(20 * (spacing - 1) + spacing);
+      codes.push_back(-40 - 5 * spacing);
+    end
+    offsets.push_back(300);
+    codes.push_back(2);
+    overrun_strobes(2, "1 to 15 cycles", offsets, codes, 16);
+    clear_overrun(2, "1 to 15 cycles");
+
+    // Two overruns right behind an accepted strobe, and one 1 cycle after a strobe 16 cycles after the last.
+    overrun_flush(0, WINDOW);
+    overrun_coefficients(0, 1, 1, 1);
+    wr(part_addr(0, CTRL), 32'd1, "enable, ADAPT 0");
+    offsets = '{0, 1, 2, 16, 17, 32, 48};
+    codes = '{3, 50, 60, 4, 70, 5, 6};
+    overrun_strobes(0, "1 and 2 cycles, 16 apart", offsets, codes, 4);
+    clear_overrun(0, "1 and 2 cycles, 16 apart");
+
+    // The lagged window feeds the update. With ADAPT, MU 0, an error of 1 before every strobe and coefficients
+    // from 0, each pass adds x(n-4)^2, x(n-5)^2 and x(n-4) x(n-5) to the coefficients: 9 each while the window
+    // holds 3s, so c_hi stays 0 and the replicas 0. Were the overrun's 50 in the window, the update of the pass
+    // 4 symbols later would add 2,500 and the replicas after it would show c_hi 9; the words read back at the
+    // end give the coefficients and ages exactly.
+    overrun_flush(1, WINDOW + 8);
+    overrun_coefficients(1, 0, 0, 0);
+    wr(part_addr(1, MU), 32'd0, "MU 0");
+    wr(part_addr(1, CTRL), 32'd3, "enable, ADAPT 1");
+    offsets = '{0, 16, 17, 32, 48, 64, 80, 96, 112, 128};
+    codes = '{3, 3, 50, 3, 3, 3, 3, 3, 3, 3};
+    overrun_strobes(1, "1 cycle, ADAPT", offsets, codes, 9, 1, 1);
+    wr(part_addr(1, CTRL), 32'd2, "disable");
+    for (int lane = 0; lane < LANES; lane++)
+      check_read(part_addr(1, BANK + overrun_bank(lane)), "1 cycle, ADAPT: coefficient");
+    clear_overrun(1, "1 cycle, ADAPT");
+
+    // The scorer keeps its own window from the west-edge registers. On port 3, disabled, random codes and errors,
+    // with overruns 1, 2, 15, and 1 and 2 cycles after the accepted strobes in turn. With LEAK 0 one alignment of
+    // the sweep to the accepted strobes must explain all 665 scores from the errors and windows of the model.
+    wr(part_addr(3, CTRL), 32'd0, "disable");
+    wr(PROMOTE_ADDR, 32'h7FFF, "PROMOTE_LEVEL out of reach");
+    score_record[3] = 1;
+    record_error[3].delete();
+    record_window[3].delete();
+    tx_at[3].delete();
+    tx_overruns[3] = 1;
+    start_traffic(3, CODE_RANDOM, ERROR_RANDOM, 26);
+    wait_cycles(24 * SYMBOL);
+    wr(SCORE_CTRL_ADDR, 32'h0000_9081, "RUN, port 3, LEAK 0, SCORE_SHIFT 9");
+    wait_cycles(3 * 800);
+    wr(SCORE_CTRL_ADDR, 32'h0000_9080, "RUN off");
+    wait_stopped("overrun scores");
+    stop_all_traffic();
+    tx_overruns[3] = 0;
+    score_record[3] = 0;
+    check_read(part_addr(3, STATUS), "scorer with overruns: STATUS");
+    check_read(part_addr(3, PASS_COUNT), "scorer with overruns: PASS_COUNT");
+    for (int w = 0; w < WORDS; w++) begin
+      bit [31:0] low;
+      bit [31:0] high;
+      raw_read(score_addr(3, w, 0), low, "score word");
+      raw_read(score_addr(3, w, 1), high, "score word");
+      sweep_scores[w] = {high, low};
+    end
+    check_sweep(3);
+    clear_overrun(3, "scorer with overruns");
+  endtask
+
   // MAIN
 
   initial begin : main
@@ -3283,9 +3543,16 @@ module nlec_tb;
         "core_reset":   test_core_reset();
         "fabric_reset": test_fabric_reset();
         "both_resets":  ;
-        "corner":       test_corner();
+        // Sign-off takes at most twelve runs, so the corner entry also runs overrun.
+        "corner": begin
+          test_corner();
+          full_reset();
+          $display("bench: test overrun from %0.1f ns", $realtime);
+          test_overrun();
+        end
         "scorer":       test_scorer();
         "saturated":    test_saturated();
+        "overrun":      test_overrun();
         default:        run_case(tests[i]);
       endcase
     end
