@@ -69,12 +69,6 @@ check_placement -verbose
 foreach {layer adjustment} {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.15} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-# The same band west of u_port2's pins, where the buses run straight and few cells have pins, overflowed by one
-# track in 29 gcells between x = 1,900 and 2,427 um (24 on Metal4, repair-1f). It keeps a smaller reserve there.
-set band {1880.0 1360.0 2440.0 1490.0}
-foreach layer {Metal3 Metal4 Metal5} {
-    set_global_routing_region_adjustment $band -layer $layer -adjustment 0.05
-}
 # No signal crosses the score tables on TopMetal1. Nets from one row's pins to the other's ran over the tables
 # there and dropped to the pins through the tables' Metal5 straps, and detailed routing left about 200 shorts and
 # spacing faults on them (top-route-3). Those nets go round the block's west end or through the gap between its
