@@ -56,6 +56,11 @@ set core_target [expr {($placed_area + $macro_area) / $target_utilization}]
 # track grid in every orientation at the top.
 set core_width [expr {ceil(sqrt($core_target * $core_aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_target / $core_width / $row_height) * $row_height}]
+
+# The outline was frozen with the RTL at 1,632.48 x 956.34 um, and the top's floorplan is drawn around it, so the
+# core stays at its frozen size and the derivation gives the utilization that the netlist reaches in it. Derived
+# again, the outline grew to 1,633.92 x 960.12 um with STATUS bit 2 and the overrun repair, over the die area goal.
+lassign $frozen_core core_width core_height
 set margin_x [expr {ceil($core_margin / $site_width - 1e-9) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height - 1e-9) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

@@ -23,6 +23,7 @@ set cell_growth 1.10
 # Core width over height, from the planned 1,640 x 950 um core.
 set core_aspect [expr {1640.0 / 950.0}]
 set core_margin 10.0
+set frozen_core {1612.32 933.66}
 set bank_halo 10.0
 
 # Pin groups along the south edge, from west to east.
