@@ -421,6 +421,86 @@ the banks. The records beside this file give cause and fix.
      - 
      - 0 router, 0 antenna
      - 
+   * - repair-1a
+     - nlec_port
+     - fe8beab with the RTL of b360652
+     - final, flow's report
+     - -0.387
+     - -135.387
+     - +0.005
+     - 0
+     - 0
+     - 
+   * - repair-1b
+     - nlec_port
+     - a4c3237, series rebuffers removed
+     - global route round 1, stopped
+     - -0.343 (grt)
+     - 
+     - 
+     - 0
+     - 
+     - 
+   * - repair-1c
+     - nlec_port
+     - 7f806f5, clock gate lead at placement
+     - final, flow's report
+     - -0.405
+     - 
+     - +0.003
+     - 0
+     - 0
+     - 
+   * - repair-1d
+     - nlec_port
+     - 5cc2de9, clock gates held during the tree
+     - sign-off: electrical failed (bank outputs over 64 fF)
+     - +0.149
+     - 0
+     - +0.003
+     - 0
+     - 0
+     - 
+   * - repair-1e
+     - nlec_port
+     - d35fbe7, capacitance margin at global route
+     - sign-off: goals and record failed
+     - +0.050 (sign-off)
+     - 0
+     - +0.007 (sign-off)
+     - 0
+     - 0
+     - 586,640 (sign-off)
+   * - repair-top-1
+     - nlec_top
+     - af4cf0c on repair-1d's views
+     - global route, stopped (GRT-0116)
+     - 
+     - 
+     - 
+     - 38
+     - 
+     - 
+   * - repair-top-2
+     - nlec_top
+     - 064f06b on repair-1d's views
+     - global route, stopped (GRT-0116)
+     - 
+     - 
+     - 
+     - 29
+     - 
+     - 
+   * - repair-top-3
+     - nlec_top
+     - 9cdbb13 on repair-1d's views
+     - global route, stopped (GRT-0116)
+     - 
+     - 
+     - 
+     - 5,293
+     - 
+     - 
 
 Records, by title:
 
@@ -457,3 +537,5 @@ Records, by title:
   stage and the kit's report, and the change of read order.
 - "ECO 1 on the spares, first mapping and routing (eco1-1)": the patch, its check against the patched synthesis and
   four rounds of held-wires routing.
+- "Three repairs and the new run of both levels (repair-1)": the three faults with their failing and passing tests,
+  the partition's five runs to close setup, its sign-off, and the top's global route that did not converge.

@@ -1,0 +1,183 @@
+Three repairs and the new run of both levels (repair-1)
+=======================================================
+
+Release 1.2's design had three faults: an overrun one cycle after an accepted strobe replaced the accepted code in
+the window, the AHB slave's state machine took the core reset's asynchronous assertion as data, and the switching
+of ``scan_en`` was timed in no sign-off mode. All three were mended in one change of RTL and constraints, together
+with STATUS bit 2, which the RTL now holds instead of a metal-only patch, and both levels were built again from an
+empty build folder on this machine.
+
+The faults and their tests
+--------------------------
+
+Each test was run on the design before its mend and failed, and passes after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - fault
+     - before the mend
+     - after it
+   * - overrun one cycle after an accepted strobe
+     - bench entry ``corner,overrun`` on 2878fc6: 16 errors, the first ``port 0 symbol 2419 replica 2500,
+       expected 9``, then port 1 one symbol later, the disabled port 2 (2775 for 49) and the ADAPT case (bank word
+       0x0009e800 for 0x00002d00); spacings of 2 to 15 cycles passed
+     - every entry passes at both levels
+   * - core reset's assertion taken as data
+     - ``check-reset-crossing`` on the final netlist of the release 1.2 RTL (built from 61436a3): 107 of 669
+       offsets fail at slow (OKAY with stale ``hrdata`` at 1.835 to 2.115 ns before the edge, a one-cycle ERROR at
+       2.120 to 2.610 ns) and 55 at fast (0.785 to 1.055 ns)
+     - all 669 offsets pass at both corners on the synthesized netlist; final netlist below
+   * - ``scan_en`` switching timed in no mode
+     - ``flow/check_scan_enable.tcl`` with the shift constraints of release 1.2: ``scan enable pins: 3353, with a
+       timed path from scan_en: 0``
+     - every pin timed at both levels (3,362 in the partition)
+
+The window now takes the code captured with the pass start. The error, the lag and every setting were already
+captured there, and commands and configuration requests are one at a time, so no other strobe data register has
+the race. The slave samples ``rst_n`` through two ``fclk`` flops without reset, which test mode bypasses as it
+bypasses the reset synchronizers. A fabric reset then leaves the slave's view of a running core intact: the first
+version of the mend cleared the flops with ``frst_n``, and the bench's ``fabric_reset`` run failed on it
+(``access 0 after release answered ERROR``), as did ``core_reset`` in test mode. The release count is unchanged
+(ERROR for a transfer at the first or second ``fclk`` edge after the rise).
+
+Left untimed in the flow, the partition's scan enable tree had become a chain of 40 buffers with 18 ns from the
+pin, which left +1.47 ns in ``shift`` at placement. The placement stage now holds the pin and the tree to 20 ns,
+and the rebuilt partition reads +11.431 ns in ``shift`` at slow on the kit's views at its final stage. The same
+bound in the flow's constraints for every stage cost nothing at placement, but it was taken out of the other
+stages when the partition's setup was searched for its cause (below), since it changed nothing there.
+
+The partition's setup
+---------------------
+
+The new RTL on the flow of the spare cells' trials did not close setup. Every run below is from the same
+synthesized netlist. The before build is commit 61436a3 (the RTL of release 1.2) on the same flow and machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - run
+     - tree, before repair (ns)
+     - tree, after repair (ns)
+     - global route (ns)
+     - final, flow (ns)
+     - final, kit's views (ns)
+   * - before build (61436a3)
+     - -0.749
+     - +0.148
+     - +0.010
+     - +0.341
+     - 
+   * - repair-1a, the flow as it stood
+     - -0.747
+     - -0.308
+     - -0.736
+     - -0.387
+     - -0.659
+   * - repair-1b, series buffers removed
+     - -0.747
+     - -0.186
+     - -0.343 (round 1, stopped)
+     - 
+     - 
+   * - repair-1c, clock gate lead at placement
+     - -0.418
+     - -0.191
+     - -0.613
+     - -0.405
+     - 
+   * - repair-1d, clock gates held during the tree
+     - -0.193
+     - +0.054
+     - -0.505
+     - +0.149
+     - -0.090
+
+In repair-1a the tree's repair stopped at -0.186 ns with ten ``rebuffer`` cells in series (1.2 ns) on the list's
+command write path, from ``enable_reg`` through the address compare to the list entries' clock gates. The series
+cells are now removed after each setup repair, as placement already did (repair-1b). The gates' enables still
+failed: ideal clocks at placement give a gate the whole period, but the tree reaches the gates 1.0 to 1.5 ns before
+the flops' mean arrival. Placement's repair now sees each gate 1.0 ns early (repair-1c), which took the tree's
+starting figure from -0.747 to -0.418 ns, but not its end. The cause was the tree builder itself: it moved each
+entry's gate about 160 um toward its flops, so one ``o21ai_1`` drove 63 fF at 0.97 ns of slew into the gate. The
+gates now keep their placed location while the tree is built (repair-1d). A trial with the lead at global placement
+as well read -0.861 ns before the tree's repair and was stopped.
+
+Global route reads the routed figures pessimistically here: the second repair round of repair-1d ended at
+-0.505 ns, on a path from lane 0's ``stage_mu`` to lane 1's LMS, and the routed partition reads +0.149 ns.
+
+The partition's capacitance
+---------------------------
+
+Sign-off of repair-1d passed setup and hold, and failed ``electrical`` on two outputs of ``u_bank2``: ``A_DOUT[9]``
+at 90.08 fF and ``A_DOUT[12]`` at 74.95 fF at slow, against their 64 fF limit. Both were under the limit at global
+route and grew with detailed routing. Global route now ends with an electrical repair that keeps 30% inside every
+capacitance limit (16 nets buffered), and the partition was routed again from global route (repair-1e).
+
+The rebuilt partition read +0.117 ns of setup at slow in the flow's final report and, on the kit's current views,
+-0.097 ns of setup at the list entries' clock gate enables (12 endpoints) and -0.011 ns of hold at fast (2
+endpoints). Its sign-off (``signoff run signoff/nlec_port.toml``) gave SIGNOFF FAIL on two checks, and passed the
+other 28, electrical, timing in both modes, DRC, LVS, bench, coverage and mutants among them:
+
+.. code-block:: text
+
+    FAIL  goals        1 of 2 items passed, 0 s
+            fail die_area_um2: 1.5688e+06 (at most 1.5612e+06)
+    FAIL  record       14 of 17 items passed, 0 s
+            fail cell_area_um2: 5.8664e+05, recorded as 5.7407e+05 (within 1.15e+04)
+            fail power_mw: 33.58, recorded as 32.664 (within 0.653)
+            fail timed_endpoints: 20144, recorded as 16744 (within 335)
+    figures: ... power_mw=33.58 period_ns=7.5 setup_slack_ns=0.049853 hold_slack_ns=0.006902 timed_endpoints=20144
+
+The floorplan derived the outline from the netlist, and with STATUS bit 2 and the overrun repair it grew to
+1,633.92 x 960.12 um, over the die area goal of the frozen 1,632.48 x 956.34 um. The floorplan now keeps the frozen
+core, where the netlist reaches 54.1% utilization, but neither level has been built on it. The timed endpoints rose
+by a fifth because ``scan_en`` is now timed in ``shift``. Against release 1.2 (release-4) the partition's cell area
+is 4.2% larger and its power 5.6% higher (33.58 against 31.8 mW), over the 5% that release 1.3 allows, and its
+setup of +0.050 ns is under release 1.2's +0.150 ns margin.
+
+The top
+-------
+
+The top was built on repair-1d's partition views, and its global route stopped each time with overflow
+(``GRT-0116``), where the same top flow on the previous RTL (the before build) routed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - run
+     - overflow
+     - where
+   * - repair-top-1, spare flops' clock buffers
+     - 38 (30 on Metal4)
+     - the strip's north band, x = 1,840 to 2,427 um
+   * - repair-top-2, without them
+     - 29 (24 on Metal4)
+     - the same band, x = 1,900 to 2,427 um, one track over in each gcell
+   * - repair-top-3, a 5% reserve in that band
+     - 5,293 on every layer
+     - everywhere: the region adjustment left capacities that do not match the layers' (Metal3 11.6 M against 0.6 M)
+
+The spare flops' clock buffers had been added because the before build's top, the first with every spare flop on
+its nearest flop's clock, failed sign-off's ``clocks`` on four pins (``spare_012_sdfrbpq_1_0/CLK`` at 232 ps against
+150 ps at typ), while its ``electrical`` and ``antenna`` passed. On the rebuilt top the step buffered ten spare
+flops whose clock slew read 0.215 to 0.790 ns at slow on placement estimates, more than sign-off would have
+failed, and both it and the band's reserve were taken out again. The band is the one north of the tables at the
+west end of ``u_port2``'s pins, which was already one track short in top-route-2. The top is therefore not routed
+in this run. Its sign-off, flat timing across the hierarchy, and the checks on its final netlist (the reset crossing
+check, the scan shift of the top and the gate-level latency run) did not run on the repaired RTL.
+
+What was run
+------------
+
+- The bench at both levels through sign-off's bench check (15 of 15 and 16 of 16 items), with ``overrun`` in
+  the ``corner`` entry.
+- ``.ci/run`` from a clean clone with an empty HOME: 7 of 7 steps passed at ac4f38e (the scan enable check on the
+  placed partition and the top's placement among them), and again on the commit with the frozen outline.
+- ``check-reset-crossing`` on the final netlist of the release 1.2 RTL (fails, as above) and on the synthesized
+  netlist of the repaired RTL (passes). It has not run on a final netlist of the repaired RTL.
+- Not run on the repaired RTL: the top's sign-off, flat timing, the top's scan shift, the four-state reset check,
+  the gate-level latency run, the hand-off views and the layout pictures.

@@ -12,40 +12,39 @@ scorer promotes strong terms from the pool of 665. The design is four copies of 
 The routed top of run release-4: the four partitions, the strip with the score tables at its east end facing the
 channel between their rows, and the east column with the AHB slave and the fuse keep-out at its south end.
 
-## Release 1.4, in work
-
-Release 1.4 is to add STATUS bit 2 (SATURATED, interface specification, section "Partition registers") as a
-metal-only change of release 1.3's partition on its spare cells (ECO 1). `rtl/` and `tb/` stay as they are: the
-change is a patch of the RTL and one of the model and the bench (`eco/rtl.patch`, `eco/bench.patch`), which
-`make eco1-src` applies to a copy in `build/eco1/src`, and `make eco1-synth` synthesizes. The patched bench passes
-all twelve entries, and its new run fails on the base RTL. Two tools serve the change: `eco/match.py` finds, by
-simulation against the patched synthesis, the routed nets that carry the terms the change needs, and
-`eco/route_held.py` routes only the changed nets while every other net keeps its wires, and joins a new pin to a
-net without rerouting it (design review R26 and R28). `make eco1-patch` maps the change onto two spare groups
-of the partition rebuilt at db68cd7 and its flag and read-back match the patched synthesis; the held-wires
-routing of it is in the record "ECO 1 on the spares, first mapping and routing (eco1-1)". The ECO's sign-off,
-the top on its views and the release run are not done.
-
 ## Release 1.3, in work
 
-Release 1.3 adds spare cells to the base layers of both levels, so that a later change can be made in the metal
-layers alone, and keeps the clock, outline, die, latency and every target of release 1.2. The groups, their mix and
-their lattice are in the design plan (section "Spare cells"), and the trials in the record "Spare cells in the base
-layers". It is not cut yet:
+Release 1.3 is one new run of both levels at the clock, outline, die, latency and targets of release 1.2. It adds:
 
-- The partition with its 45 groups gave SIGNOFF PASS from an empty build folder at db68cd7, and its figures are
-  recorded in runs/signoff.csv: setup +0.174 ns at slow, hold +0.002 ns at fast, 574,071 um2 of cells (+1.9% on
-  release 1.2, of which 9,879 um2 are spares) and 32.66 mW (+2.6%).
-- On the kit's current views the partition misses by 0.032 ns of setup (`cfg_rdata[7]_reg`) and 0.006 ns of hold
-  at fast (`u_bank1` `B_DIN[17]`), after four attempts. Both are rows in tb/pending.
-- The top with its 32 groups failed three sign-off checks in its trial (spares-1): the clock slew at five spare
-  flops in the east column, the slew at eight read-mask pins of `u_table0`, and one antenna ratio on a
-  fabric-clock net. Flat timing closed on sign-off's views in both modes. The spare flops among the AHB slave's
-  flops now take the fabric clock, and the ECO stage's electrical repair keeps a wider margin (f702ad7); the
-  routed top with both is trial spares-4, and the antenna ratio has no fix of its own yet.
+- spare cells in the base layers of both levels (design plan, section "Spare cells"; record "Spare cells in the
+  base layers"),
+- STATUS bit 2, SATURATED (interface specification, section "Partition registers"),
+- three repairs of the design as released:
 
-The ECO stage of the top now reads its constraints after its extracted wires, as the kit's report does, which
-closed the 0.025 ns gap between the two on the top's hold (record "The top's hold judgement in the ECO stage").
+| fault | repair | test that fails before it and passes after it |
+|---|---|---|
+| an overrun one cycle after an accepted strobe replaced the accepted code in the window | the window takes the code captured with the pass start | bench run `overrun`, in the `corner` entry |
+| the AHB slave's state machine took the core reset's asynchronous assertion as data | `rst_n` reaches it only through two `fclk` flops | `make check-reset-crossing`, a timing simulation of the top's netlist with its delays |
+| `scan_en` switching was timed in no mode | the shift constraints leave `scan_en` free, with its input delay | `flow/check_scan_enable.tcl`, in CI and the top's floorplan checks |
+
+SATURATED was first made as a metal-only change of the spares (ECO 1) on the partition built at db68cd7, whose RTL
+did not hold the bit (record "ECO 1 on the spares, first mapping and routing (eco1-1)"). The new run no longer
+needs it, so its patches and tools stay in `eco/` and `flow/eco.mk`, outside the build and CI; `make eco1-src`,
+`make eco1-synth` and `make eco1-patch` run at commit 61436a3, where the Makefile includes `flow/eco.mk`.
+
+The new run is repair-1 (record "Three repairs and the new run of both levels (repair-1)"), in which the
+partition took five runs to close its setup in the flow. Its state:
+
+| level | result | run |
+|---|---|---|
+| `nlec_port` | SIGNOFF FAIL on `goals` (die area 1,568,800 um2 against 1,561,206: the floorplan had derived a larger outline from the grown netlist, and now keeps the frozen one, not yet built) and `record` (against runs/signoff.csv); the other 28 checks passed, setup +0.050 ns at slow and hold +0.007 ns at fast; on the kit's views setup -0.097 ns and hold -0.011 ns at fast | repair-1e |
+| `nlec_top` | not routed: global route stopped with 29 to 38 overflows in the strip's north band in two runs, on the grown partition outline; not signed off, and flat timing did not run | repair-top-1, repair-top-2 |
+
+The partition's setup in sign-off is under release 1.2's +0.150 ns margin, and its power (33.58 mW) is 5.6% over
+release 1.2's. The top's floorplan is drawn around the frozen partition outline, which the grown one moved by up
+to 3.8 um, and that is the likely cause of its overflow. Release 1.3 is not cut: that needs both levels built on
+the frozen outline, `make signoff` from a clean checkout with SIGNOFF PASS at both levels and every own check
+passing, then `signoff run --release` on both. The figures in the sections below are release 1.2's.
 
 ## Release 1.2
 
@@ -93,7 +92,7 @@ with the figures recorded again. Every own check passed, flat timing included.
 
 ## Targets and results
 
-All figures come from run release-4 unless the run column names another.
+These are release 1.2's figures. All come from run release-4 unless the run column names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -117,12 +116,14 @@ All figures come from run release-4 unless the run column names another.
 
 ## What is signed off and what is open
 
-Both levels are signed off by the sign-off command at every target (release-4), with setup of at least
-+0.150 ns at slow in sign-off and of at least 0 on the kit's views at both levels. The ECO stage's own slack
+The design as it now stands, with STATUS bit 2 and the three repairs, is not signed off: the top of repair-1 is not
+routed (section "Release 1.3, in work" and tb/pending). Release 1.2 is signed off by the sign-off command at
+both levels at every target (release-4), with setup of at least +0.150 ns at slow in sign-off and of at least 0 on
+the kit's views. The ECO stage's own slack
 agrees with a fresh session on its database, and a fresh session on sign-off's views agrees with sign-off
 (`check-eco-top`). The project's flat timing across the hierarchy closes in both modes at both corners on both
-view sets, with every partition port within its budget. Release 1.2 has no open item. Release 1.3's are listed in
-its section above and in tb/pending.
+view sets, with every partition port within its budget (release-4). Release 1.2 has no open item. Release 1.3's
+are listed in its section above and in tb/pending.
 
 The hold budget of `u_port0`'s answer outputs on the kit's views, open in the first cut of release 1.2, took
 three attempts: signoff-4 read -0.027 ns; aligning every partition clock pin to its target or later (release-3)
@@ -163,15 +164,16 @@ Weaknesses found and left open:
 
 The RTL is frozen at c88c7b5. The partition's outline is 1,632.48 x 956.34 um, from 54% utilization of its
 synthesized cells and banks, and the die is 3,664.80 x 2,452.68 um. A later RTL change needs a reason from a
-report, a review finding or a failing test. One change followed: the scan registers of `nlec_scan_stage`
-(0c5bc12), whose reason is the flat timing report of release-1.
+report, a review finding or a failing test. The scan registers of `nlec_scan_stage` followed (0c5bc12), whose
+reason is the flat timing report of release-1, and release 1.3 adds STATUS bit 2 and the three repairs above, each
+with the test that failed before it.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | the self-checking top-level testbench, locked |
+| tb/ | the self-checking top-level testbench, and the pending list (locked) |
 | model/ | the bit-exact reference model and its self-test |
 | tests/cases/ | directed vectors, generated by tests/cases/gen_cases.py, and the check scripts' bad inputs |
 | constraints/ | SDC by level and mode |
@@ -179,7 +181,7 @@ report, a review finding or a failing test. One change followed: the scan regist
 | designs/, signoff/ | the design files and sign-off configurations of both levels, with the locked limits |
 | doc/ | the plan, the interface specification, the integration notes, the bus table, the design review and the verification plan |
 | runs/ | the run table, run records, report excerpts and layout pictures |
-| eco/ | the ECO's patches and tools |
+| eco/ | ECO 1's patches and tools, outside the build (they run at commit 61436a3) |
 
 ## Tools
 
@@ -190,10 +192,10 @@ its Python module, Verilator, Icarus Verilog, Python 3, jq, and the IHP SG13G2 k
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the landing checks: model self-test and vectors, bench and mutants at both levels, the partition's flow to global placement, the top's placement, the early sign-off runs and the floorplan checks |
+| `.ci/run` | the landing checks: model self-test and vectors, bench and mutants at both levels, the partition's flow to global placement, the top's placement, the early sign-off runs, the floorplan checks and the scan enable check |
 | `make port` | the partition from synthesis to placement, with its reports and floorplan check |
 | `make port-final` | the partition through clock tree, routing and fill to `build/nlec_port/6_final.gds`, with its timing on the kit's views in `reports/6_final_kit.txt` |
-| `make checks` | the project's own checks: scan shift through every chain, four-state reset, the top's netlist run |
+| `make checks` | the project's own checks: scan shift through every chain, four-state reset, the top's netlist run, the core reset's crossing with delays (`check-reset-crossing`) and each check's bad input |
 | `make pictures` | the layout pictures in runs/images |
 | `signoff run signoff/nlec_port.toml` | the partition's sign-off (`nlec_top.toml` for the top) |
 | `make top` | the top from synthesis to placement, on the partition's abstract |
@@ -203,7 +205,6 @@ its Python module, Verilator, Icarus Verilog, Python 3, jq, and the IHP SG13G2 k
 | `make handoff` | both levels' hand-off views from the final files (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) in `build/handoff`, with a README that marks estimates |
 | `make check-eco-top` | the ECO stage's figures against a fresh session on its database, and a fresh session on sign-off's views against the top's sign-off |
 | `make port-budget-table RUN=NAME` | the integration notes' port budget table from the flat timing reports of a run |
-| `make eco1-src`, `make eco1-synth` | ECO 1's patched copy of the RTL, bench and model, and its synthesis in `build/eco1` |
 | `eco/match.py --base NETLIST --patched NETLIST NET...` | the base nets with the functions of nets of a patched netlist |
 | `eco/route_held.py --def DEF --nets LIST --out DEF --work DIR` | routes only the listed nets, every other net held; `--tapped` joins new pins to nets that keep their wires |
 
