@@ -39,14 +39,15 @@ captured there, and commands and configuration requests are one at a time, so no
 the race. The slave samples ``rst_n`` through two ``fclk`` flops without reset, which test mode bypasses as it
 bypasses the reset synchronizers. A fabric reset then leaves the slave's view of a running core intact: the first
 version of the mend cleared the flops with ``frst_n``, and the bench's ``fabric_reset`` run failed on it
-(``access 0 after release answered ERROR``), as did ``core_reset`` in test mode. The release count is unchanged
+(``access 0 after release answered ERROR``), and so did ``core_reset`` in test mode, since that version also
+dropped the bypass. The release count is unchanged
 (ERROR for a transfer at the first or second ``fclk`` edge after the rise).
 
 Left untimed in the flow, the partition's scan enable tree had become a chain of 40 buffers with 18 ns from the
 pin, which left +1.47 ns in ``shift`` at placement. The placement stage now holds the pin and the tree to 20 ns,
-and the rebuilt partition reads +11.431 ns in ``shift`` at slow on the kit's views at its final stage. The same
-bound in the flow's constraints for every stage cost nothing at placement, but it was taken out of the other
-stages when the partition's setup was searched for its cause (below), since it changed nothing there.
+and the rebuilt partition reads +11.359 ns in ``shift`` at slow on the kit's views at its final stage (repair-1e). The bound
+first stood in the flow's constraints for every stage, and now applies at placement alone, which gave the same
+placement.
 
 The partition's setup
 ---------------------
