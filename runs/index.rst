@@ -471,6 +471,16 @@ the banks. The records beside this file give cause and fix.
      - 0
      - 0
      - 586,640 (sign-off)
+   * - repair-1f
+     - nlec_port
+     - 6493506, frozen outline
+     - sign-off: slack and electrical failed, stopped
+     - -0.148 (sign-off)
+     - 
+     - -0.002 (sign-off)
+     - 0
+     - 0
+     - 
    * - repair-top-1
      - nlec_top
      - af4cf0c on repair-1d's views
@@ -538,4 +548,4 @@ Records, by title:
 - "ECO 1 on the spares, first mapping and routing (eco1-1)": the patch, its check against the patched synthesis and
   four rounds of held-wires routing.
 - "Three repairs and the new run of both levels (repair-1)": the three faults with their failing and passing tests,
-  the partition's five runs to close setup, its sign-off, and the top's global route that did not converge.
+  the partition's six runs to close setup, its sign-off, and the top's global route that did not converge.

@@ -139,6 +139,21 @@ by a fifth because ``scan_en`` is now timed in ``shift``. Against release 1.2 (r
 is 4.2% larger and its power 5.6% higher (33.58 against 31.8 mW), over the 5% that release 1.3 allows, and its
 setup of +0.050 ns is under release 1.2's +0.150 ns margin.
 
+The frozen outline (repair-1f)
+------------------------------
+
+The partition was then built from an empty stage chain on the frozen outline (6493506), where the netlist reaches
+54.1% utilization. The tree's repair ended at +0.191 ns and global route at -0.148 ns (repair-1e: +0.054 and
+-0.505 ns), but the routed partition read -0.042 ns of setup at slow in the flow's final report, again at lane 2's
+list entry clock gates, and -0.056 ns of hold at slow at ``u_bank2``'s ``B_DIN[0]``; on the kit's views setup
+-0.292 ns (37 endpoints) and hold -0.035 ns at fast. Its sign-off was stopped after the timing and electrical checks had
+failed: setup -0.148 ns at slow (``enable_reg/Q`` to ``g_lane[2].u_list.g_entry[9].u_gate.u_cell/GATE``, 12
+endpoints), hold -0.012 ns at slow and -0.002 ns at fast (``g_lane[2].u_lane.write_data[0]_reg/Q`` to
+``u_bank2.u_bank/B_DIN[0]``), and ``u_bank1``'s ``A_DOUT[7]`` at 80.3 fF against 64, another bank output than
+the capacitance margin had caught in repair-1e. Repair-1e stays the best partition. The partition's setup moves by
+0.2 to 0.4 ns between global route and the routed wires from one run to the next on these paths, so a stage that
+repairs on the routed wires is what the partition still lacks.
+
 The top
 -------
 
@@ -176,8 +191,8 @@ What was run
 
 - The bench at both levels through sign-off's bench check (15 of 15 and 16 of 16 items), with ``overrun`` in
   the ``corner`` entry.
-- ``.ci/run`` from a clean clone with an empty HOME: 7 of 7 steps passed at ac4f38e (the scan enable check on the
-  placed partition and the top's placement among them), and again on the commit with the frozen outline.
+- ``.ci/run`` from a clean clone with an empty HOME: 7 of 7 steps passed at ac4f38e and at 6493506 (the frozen
+  outline), the scan enable check on the placed partition and the top's placement among them.
 - ``check-reset-crossing`` on the final netlist of the release 1.2 RTL (fails, as above) and on the synthesized
   netlist of the repaired RTL (passes). It has not run on a final netlist of the repaired RTL.
 - Not run on the repaired RTL: the top's sign-off, flat timing, the top's scan shift, the four-state reset check,

@@ -33,16 +33,18 @@ needs it, so its patches and tools stay in `eco/` and `flow/eco.mk`, outside the
 `make eco1-synth` and `make eco1-patch` run at commit 61436a3, where the Makefile includes `flow/eco.mk`.
 
 The new run is repair-1 (record "Three repairs and the new run of both levels (repair-1)"), in which the
-partition took five runs to close its setup in the flow. Its state:
+partition took six runs. Its state:
 
 | level | result | run |
 |---|---|---|
-| `nlec_port` | SIGNOFF FAIL on `goals` (die area 1,568,800 um2 against 1,561,206: the floorplan had derived a larger outline from the grown netlist, and now keeps the frozen one, not yet built) and `record` (against runs/signoff.csv); the other 28 checks passed, setup +0.050 ns at slow and hold +0.007 ns at fast; on the kit's views setup -0.097 ns and hold -0.011 ns at fast | repair-1e |
+| `nlec_port`, derived outline | SIGNOFF FAIL on `goals` (die area 1,568,800 um2 against 1,561,206: the floorplan had derived a larger outline from the grown netlist) and `record` (against runs/signoff.csv); the other 28 checks passed, setup +0.050 ns at slow and hold +0.007 ns at fast; on the kit's views setup -0.097 ns and hold -0.011 ns at fast | repair-1e |
+| `nlec_port`, frozen outline (the floorplan as committed) | sign-off stopped after `slack` failed (setup -0.148 ns at slow at the list entries' clock gates, hold -0.012 ns at slow at a bank input) and `electrical` (one bank output at 80.3 fF against 64) | repair-1f |
 | `nlec_top` | not routed: global route stopped with 29 to 38 overflows in the strip's north band in two runs, on the grown partition outline; not signed off, and flat timing did not run | repair-top-1, repair-top-2 |
 
-The partition's setup in sign-off is under release 1.2's +0.150 ns margin, and its power (33.58 mW) is 5.6% over
-release 1.2's. The top's floorplan is drawn around the frozen partition outline, which the grown one moved by up
-to 3.8 um, and that is the likely cause of its overflow. Release 1.3 is not cut: that needs both levels built on
+In repair-1e the partition's setup in sign-off is under release 1.2's +0.150 ns margin, and its power (33.58 mW) is
+5.6% over release 1.2's. Its setup at the list entries' clock gates moves by 0.2 to 0.4 ns between global route
+and the routed wires from one run to the next, so the partition needs a repair on its routed wires. The top's floorplan is drawn around the frozen partition outline, which the grown one moved by up
+to 3.8 um, and that is the likely cause of its overflow. Release 1.3 is not cut: that needs both levels closed on
 the frozen outline, `make signoff` from a clean checkout with SIGNOFF PASS at both levels and every own check
 passing, then `signoff run --release` on both. The figures in the sections below are release 1.2's.
 
