@@ -7,7 +7,7 @@ PORT_SDC := $(wildcard constraints/nlec_port.*.sdc)
 PORT_SETTINGS = 'THREADS=$(THREADS)' '$(TOOL_VERSIONS)'
 PORT_CORNERS := slow typ fast
 
-.PHONY: port port-synth port-floorplan port-place port-cts port-route port-final port-abstract port-spef port-report \
+.PHONY: port port-synth port-floorplan port-place port-cts port-route port-eco port-final port-abstract port-spef port-report \
         port-report-final ci-port early-port check-port test-check-port test-ci-port clean-port
 
 port: $(PORT)/3_2_place.odb port-report check-port
@@ -16,6 +16,7 @@ port-floorplan: $(PORT)/2_3_pdn.odb
 port-place: $(PORT)/3_2_place.odb
 port-cts: $(PORT)/4_cts.odb
 port-route: $(PORT)/5_2_drt.odb
+port-eco: $(PORT)/5_3_eco.odb
 port-final: $(PORT)/6_final.gds
 port-abstract: $(PORT_CORNERS:%=$(PORT)/abstract/nlec_port_%.lib) $(PORT)/abstract/nlec_port.lef
 port-spef: $(PORT_CORNERS:%=$(PORT)/6_final_%.spef)
@@ -69,7 +70,7 @@ $(PORT)/3_2_place.odb: $(PORT)/3_2_place.stamp | $(PORT)/3_1_global_place.odb
 
 # CLOCK TREE, ROUTING, FINAL
 $(PORT)/4_cts.stamp: $(PORT)/3_2_place.stamp FORCE
-	$(call stamp,$< $(PORT_COMMON) $(PORT_SDC) $(PORT_FLOW)/cts.tcl,$(PORT_SETTINGS))
+	$(call stamp,$< $(PORT_COMMON) $(PORT_SDC) flow/gate_latency.tcl $(PORT_FLOW)/cts.tcl,$(PORT_SETTINGS))
 $(PORT)/4_cts.odb: $(PORT)/4_cts.stamp | $(PORT)/3_2_place.odb
 	$(call port_run,4_cts,$(port_openroad) $(PORT_FLOW)/cts.tcl)
 
@@ -83,11 +84,18 @@ $(PORT)/5_2_drt.stamp: $(PORT)/5_1_grt.stamp FORCE
 $(PORT)/5_2_drt.odb: $(PORT)/5_2_drt.stamp | $(PORT)/5_1_grt.odb
 	$(call port_run,5_2_drt,$(port_route_openroad) $(PORT_FLOW)/drt.tcl)
 
+# The last setup, hold and electrical misses are repaired on the extracted wires, and the signal nets routed again.
+$(PORT)/5_3_eco.stamp: $(PORT)/5_2_drt.stamp FORCE
+	$(call stamp,$< $(PORT_COMMON) $(PORT_SDC) flow/route_eco.tcl $(PORT_FLOW)/eco.tcl,$(PORT_SETTINGS) \
+	    'ROUTE_THREADS=$(ROUTE_THREADS)')
+$(PORT)/5_3_eco.odb: $(PORT)/5_3_eco.stamp | $(PORT)/5_2_drt.odb
+	$(call port_run,5_3_eco,$(port_route_openroad) $(PORT_FLOW)/eco.tcl)
+
 # The database, DEF and netlist come from OpenROAD, the GDS from KLayout.
-$(PORT)/6_final.stamp: $(PORT)/5_2_drt.stamp FORCE
+$(PORT)/6_final.stamp: $(PORT)/5_3_eco.stamp FORCE
 	$(call stamp,$< $(PORT_COMMON) $(PORT_SDC) $(PORT_FLOW)/final.tcl flow/kit_timing.tcl \
 	    $(PORT_FLOW)/gds.py,$(PORT_SETTINGS))
-$(PORT)/6_final.odb: $(PORT)/6_final.stamp | $(PORT)/5_2_drt.odb
+$(PORT)/6_final.odb: $(PORT)/6_final.stamp | $(PORT)/5_3_eco.odb
 	$(call port_run,6_final,$(port_openroad) $(PORT_FLOW)/final.tcl)
 $(PORT)/6_final.gds: $(PORT)/6_final.odb
 	$(call port_run,6_gds,$(PYTHON_EXE) $(PORT_FLOW)/gds.py $(PORT)/6_final.def $@)

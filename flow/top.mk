@@ -94,7 +94,7 @@ $(TOP)/6_3_drt.odb: $(TOP)/6_3_drt.stamp | $(TOP)/6_2_grt.odb
 
 # The last setup and hold misses are repaired on the routed wires, and only the nets that change are routed again.
 $(TOP)/6_4_eco.stamp: $(TOP)/6_3_drt.stamp FORCE
-	$(call stamp,$< $(TOP_COMMON) $(TOP_SDC) $(TOP_FLOW)/eco.tcl,$(TOP_SETTINGS) 'ROUTE_THREADS=$(ROUTE_THREADS)')
+	$(call stamp,$< $(TOP_COMMON) $(TOP_SDC) flow/route_eco.tcl $(TOP_FLOW)/eco.tcl,$(TOP_SETTINGS) 'ROUTE_THREADS=$(ROUTE_THREADS)')
 $(TOP)/6_4_eco.odb: $(TOP)/6_4_eco.stamp | $(TOP)/6_3_drt.odb
 	$(call top_run,6_4_eco,$(top_route_openroad) $(TOP_FLOW)/eco.tcl)
 

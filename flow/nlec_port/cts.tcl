@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/nlec_port/settings.tcl
+source flow/gate_latency.tcl
 pin_threads
 
 load_stage $build_dir/3_2_place.odb $flow_sdc $port_macros {slow fast}
@@ -140,6 +141,12 @@ foreach bank $banks {
 supply_connections
 detailed_placement
 estimate_parasitics -placement
+
+# CLOCK GATE LATENCY
+# Only gates whose enables keep 1 ns of setup lose a delay buffer, since setup reads about 0.6 ns worse at global
+# route than after the tree.
+set gate_enable_margin 1.0
+puts "gate latency: [trim_gate_latency core_clk sg13g2_slgcp_1 $cts_buffers $gate_enable_margin] delay buffers taken out"
 
 # TIMING REPAIR
 # Setup first, then hold at both corners. The hold delay cells land mostly on the bank input pins. The repair after

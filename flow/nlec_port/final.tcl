@@ -3,7 +3,7 @@ source flow/nlec_port/settings.tcl
 pin_threads
 
 set ::clock_tree_built 1
-load_stage $build_dir/5_2_drt.odb $flow_sdc $port_macros {slow fast}
+load_stage $build_dir/5_3_eco.odb $flow_sdc $port_macros {slow fast}
 set block [ord::get_db_block]
 
 # FILL AND FINAL VIEWS

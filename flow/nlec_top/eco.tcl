@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/nlec_top/settings.tcl
+source flow/route_eco.tcl
 pin_threads
 
 set ::clock_tree_built 1
@@ -9,27 +10,6 @@ foreach corner {slow fast} {
 }
 read_db $build_dir/6_3_drt.odb
 set block [ord::get_db_block]
-
-# EXTRACTION
-# The kit's extraction rules are nominal only, and sign-off times the slow corner with 1.12 times the extracted
-# capacitance and the fast corner with 0.88 times. With the nominal SPEF the flow read setup 0.12 ns better than
-# sign-off on the same routed top (top-route-10: +0.033 ns against -0.088 ns), so this stage reads one SPEF a corner,
-# scaled alike.
-# adjust_rc scales by the ratio of its factor to the one it applied last, and a new extraction keeps that last
-# factor. So the factor is set back to 1 after each extraction. Without it, the second extraction came out at 1.27
-# times nominal at slow and 1.0 at fast, and the stage reported -0.503 ns where a fresh session read +0.017 ns
-# (release-2).
-proc extract_corners {prefix} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    foreach {corner factor} {slow 1.12 fast 0.88} {
-        adjust_rc -cc_factor $factor -gndc_factor $factor
-        write_spef ${prefix}_$corner.spef
-    }
-    adjust_rc -cc_factor 1.0 -gndc_factor 1.0
-    foreach corner {slow fast} {
-        read_spef -corner $corner ${prefix}_$corner.spef
-    }
-}
 
 # PARASITICS
 # Repair starts from the routed wires. The resizer estimates only the nets that it changes. Extraction drops the
@@ -62,27 +42,6 @@ set eco_setup_margin 0.05
 # buf_1 into eight read-mask pins of two tables read 0.638 ns after it against its 0.595 ns limit, 34% over the
 # 0.476 ns that a 20% margin aimed at (run spares-1).
 set eco_slew_margin 35
-proc cell_masters {} {
-    set masters {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    return $masters
-}
-
-# The router reads some of its own wires back as non-orthogonal (DRT-1010) and stops, on jogs onto pins off its
-# tracks. With those nets' wires taken up it ran, but read the remaining wires with about 260,000 faults that it
-# did not reduce (top-route-5). So every signal wire is taken up, and the router starts again from the guides.
-proc route_again {} {
-    set count 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr count
-    }
-    puts "$count nets routed again from their guides"
-    detailed_route -output_drc $::report_dir/6_4_eco_drc.rpt -droute_end_iter $::route_end_iteration -verbose 1
-}
 
 # PARTITION PORT HOLD BUDGETS
 # Each partition port has a hold budget of 0 ns in the partition's constraints, counted from the mean clock arrival at
@@ -235,43 +194,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     hold_port_budgets eco${round}_
     supply_connections
 
-    # Only new and resized cells move in legalization. The rest are locked, and placed again after it.
-    set changed {}
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $old_masters $name] || [dict get $old_masters $name] ne [[$inst getMaster] getName]} {
-            lappend changed $inst
-        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    join_regions
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-
-    # The wires of every net on a changed cell are taken up and routed again.
-    set nets {}
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "eco round $round: [llength $changed] cells changed, [dict size $nets] nets routed again"
+    lassign [legalize_changed $old_masters join_regions] changed nets
+    puts "eco round $round: $changed cells changed, $nets nets routed again"
     global_route -end_incremental -congestion_report_file $report_dir/6_4_eco_congestion.rpt
-    route_again
+    route_again 6_4_eco
     write_db $build_dir/6_4_eco.odb
 
     extract_corners $build_dir/6_4_eco_round
@@ -301,10 +227,7 @@ foreach corner {slow fast} {
 }
 
 # REPORTS
-set markers 0
-if {[file exists $report_dir/6_4_eco_drc.rpt]} {
-    set markers [regexp -all -line {^\s*violation type:} [exec cat $report_dir/6_4_eco_drc.rpt]]
-}
+set markers [router_markers 6_4_eco]
 set summary [open $report_dir/6_4_eco.txt w]
 puts $summary "before repair"
 puts $summary $before
