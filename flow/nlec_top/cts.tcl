@@ -180,26 +180,34 @@ foreach table $tables {
 # SPARE FLOP CLOCKS
 # A spare flop in an area without flops shares a tree net with sinks far away: spare_012 stood 570 um from its
 # net's driver with 0.43 ns of clock slew at slow here, and 232 ps at typ in sign-off against its 150 (trial
-# spares-4). A spare flop whose clock slew is over 0.10 ns at slow here takes a buffer of its own halfway along.
-# The routed wires read more than these estimates: on a top routed without the buffers, eight spare flops read
-# 0.179 to 0.342 ns at slow (repair-top-4).
+# spares-4). A spare flop whose clock slew is over 0.10 ns at slow here takes a buffer of its own halfway to its
+# driver, and another halfway to that buffer while the slew stays over, up to three. The routed wires read more
+# than these estimates: on a top routed without the buffers, eight spare flops read 0.179 to 0.342 ns at slow
+# (repair-top-4), and one buffer left spare_003 at 0.214 ns here (repair-top-5).
 set spare_clock_slew 0.10
 set spare_clock_buffer sg13g2_buf_8
+set spare_clock_steps 3
 foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]] || [$inst findITerm SCD] eq "NULL"} continue
     set name [$inst getName]
-    set slew [get_property [get_pins $name/CLK] slew_max_rise]
-    if {$slew <= $spare_clock_slew} continue
-    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    lassign [$inst getLocation] x y
-    insert_buffer -load_pins [get_pins $name/CLK] -buffer_cell $spare_clock_buffer \
-        -location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]] \
-        -buffer_name ${name}_clock_leaf -net_name ${name}_clock
-    estimate_parasitics -placement
-    puts [format "%s: clock slew %.3f ns from %s, now %.3f ns behind a buffer halfway" $name $slew \
-        [[$driver getInst] getName] [get_property [get_pins $name/CLK] slew_max_rise]]
+    set first [get_property [get_pins $name/CLK] slew_max_rise]
+    for {set step 1} {$step <= $spare_clock_steps} {incr step} {
+        set slew [get_property [get_pins $name/CLK] slew_max_rise]
+        if {$slew <= $spare_clock_slew} break
+        set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+        if {$driver eq "NULL"} break
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        lassign [$inst getLocation] x y
+        insert_buffer -load_pins [get_pins $name/CLK] -buffer_cell $spare_clock_buffer \
+            -location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] \
+                [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]] \
+            -buffer_name ${name}_clock_leaf$step -net_name ${name}_clock$step
+        estimate_parasitics -placement
+    }
+    if {$step > 1} {
+        puts [format "%s: clock slew %.3f ns, now %.3f ns behind %d buffers" $name $first \
+            [get_property [get_pins $name/CLK] slew_max_rise] [expr {$step - 1}]]
+    }
 }
 estimate_parasitics -placement
 supply_connections
