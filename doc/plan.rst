@@ -193,8 +193,14 @@ Timing budgets
 - Library margin. The flow times with the kit's current standard-cell views, about 2% slower than the revision
   that sign-off reads. A final database extracted with the slow corner's 1.12 capacitance scaling reads about
   0.3 ns worse than the flow's own parasitics did, so both levels repair setup to 0.3 ns above zero after the
-  clock tree and at global route (the partition at placement too), in two rounds at global route. The aim is
-  setup of at least 0 on the kit's views and at least +0.150 ns (2% of the period) in sign-off.
+  clock tree and at global route (the partition at placement too), in two rounds at global route. Both levels
+  then repair once more on their routed wires, extracted with sign-off's scaling (1.12 at slow, 0.88 at fast),
+  to 0.05 ns (top) and 0.1 ns (partition) of setup, and route the signal nets again. The aim is setup of at least
+  0 on the kit's views and at least +0.150 ns (2% of the period) in sign-off.
+- Clock gates. The tree builder balances each gated branch by delay buffers ahead of its gate and can overshoot,
+  which clocks the gate's registers late. In the partition the tree stage takes such buffers out, one at a time,
+  while each leaves the branch nearer the registers' mean arrival and the gate's own enable keeps 1 ns of setup,
+  so that the list entries' gates, whose enables are the partition's longest paths, keep their chains.
 
 Floorplan
 ---------

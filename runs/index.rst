@@ -481,6 +481,26 @@ the banks. The records beside this file give cause and fix.
      - 0
      - 0
      - 
+   * - repair-1g
+     - nlec_port
+     - 3bc24a2's routed repair on repair-1f's route
+     - routed repair, stopped (RSZ-0074 in its second round)
+     - -0.268
+     - -3.154
+     - 0.037
+     - 0
+     - 
+     - 
+   * - repair-1h
+     - nlec_port
+     - 3bc24a2
+     - sign-off: SIGNOFF PASS (29 checks) with ``--record``, after FAIL on record alone (timed endpoints)
+     - +0.159 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 0
+     - 0
+     - 582,450 (sign-off)
    * - repair-top-1
      - nlec_top
      - af4cf0c on repair-1d's views

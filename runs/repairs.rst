@@ -154,6 +154,72 @@ the capacitance margin had caught in repair-1e. Repair-1e stays the best partiti
 0.2 to 0.4 ns between global route and the routed wires from one run to the next on these paths, so a stage that
 repairs on the routed wires is what the partition still lacks.
 
+The clock gates' delay buffers and the routed repair (repair-1g, repair-1h)
+---------------------------------------------------------------------------
+
+A first repair on the routed wires (stage ``5_3_eco``), on repair-1f's route extracted at sign-off's scaling, read
+-0.292 ns at slow before it and -0.268 ns after its first round, and its second round stopped in ``repair_design``
+with ``RSZ-0074`` on the guides that the full route again had left (repair-1g). The resizer could not buffer the
+failing paths (``RSZ-0075`` on every driver of the list's write path), so the cause lay elsewhere. The paths ran
+from ``enable_reg`` to the list entries' clock gates and to their ``valid``, ``is_new`` and ``occupied`` flops,
+and the launch was late: on repair-1f's routed wires the settings gate's 39 registers, ``enable_reg`` among them,
+were clocked at 3.000 ns at slow against the registers' mean of 2.690 ns, behind a chain of six delay buffers that
+the tree builder had put ahead of that gate alone. The list entries' registers came at 2.73 to 3.08 ns and their
+gates at 1.91 to 2.22 ns.
+
+The tree stage now takes such delay buffers out, one at a time from the gate upward, while each buffer drives only
+the next one or the gate, leaves the branch nearer the mean than it was, and the gate's own enable keeps 1 ns of
+setup (``flow/gate_latency.tcl``). On the rebuilt partition it took out two buffers ahead of the settings gate
+(0.32 ns late) and one ahead of the sequencer's level gate (0.23 ns late); the list entries' gates keep theirs,
+since their enables are the paths that fail first. The routed repair runs one round (repair-1h):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - stage (repair-1h)
+     - setup at slow (ns)
+     - hold (ns)
+     - electrical misses
+   * - tree, after repair
+     - +0.191
+     - +0.043 (fast)
+     - 
+   * - global route, end (repair-1f: -0.148)
+     - +0.170
+     - +0.052 (fast)
+     - 
+   * - routed, before the routed repair (extracted, scaled)
+     - +0.010
+     - -0.023 (slow)
+     - 2
+   * - routed repair, end (75 cells changed)
+     - +0.098
+     - +0.043 (fast)
+     - 0
+   * - final, kit's views
+     - +0.097
+     - +0.043 (fast)
+     - 
+
+Its sign-off (``signoff run signoff/nlec_port.toml``) passed 29 checks, slack, electrical, goals, DRC, LVS,
+antenna, bench, coverage and mutants among them, and failed only ``record``, on the timed endpoints, which rose by
+a fifth because ``scan_en`` is now timed in ``shift``:
+
+.. code-block:: text
+
+    FAIL  record       16 of 17 items passed, 0 s
+            fail timed_endpoints: 20147, recorded as 16744 (within 335)
+    figures: ... die_area_um2=1.5612e+06 core_area_um2=1.5054e+06 cell_area_um2=5.8245e+05
+             wire_length_um=1.8269e+06 power_mw=32.69 period_ns=7.5 setup_slack_ns=0.15949
+             hold_slack_ns=0.063709 timed_endpoints=20147 exceptions=3 excepted_endpoints=0
+
+Setup of +0.159 ns is over release 1.2's +0.150 ns margin, and power of 32.69 mW is 2.8% over release 1.2's
+31.8 mW, inside the 5% that release 1.3 allows. The die is the frozen outline's. Since the endpoints rose with
+the ``scan_en`` repair, the same databases were judged again with ``--record``, which gave SIGNOFF PASS (29
+checks passed, the same figures) and wrote them to ``runs/signoff.csv``. The kit's views of the final stage read
++0.097 ns of setup at slow and +0.043 ns of hold at fast, so the partition's misses on them are closed too.
+
 The top
 -------
 

@@ -2,18 +2,18 @@ name,figure,value
 nlec_port,bench_latency_cycles,30
 nlec_port,bench_latency_spread_cycles,0
 nlec_port,bench_replica_interval_cycles,16
-nlec_port,cell_area_um2,574071
+nlec_port,cell_area_um2,582450
 nlec_port,core_area_um2,1.50536e+06
 nlec_port,die_area_um2,1.56121e+06
 nlec_port,excepted_endpoints,0
 nlec_port,exceptions,3
-nlec_port,hold_slack_ns,0.001875
+nlec_port,hold_slack_ns,0.063709
 nlec_port,period_ns,7.5
-nlec_port,power_mw,32.6636
-nlec_port,setup_slack_ns,0.174065
-nlec_port,synth_cells,37902
-nlec_port,timed_endpoints,16744
-nlec_port,wire_length_um,1.84618e+06
+nlec_port,power_mw,32.6896
+nlec_port,setup_slack_ns,0.159488
+nlec_port,synth_cells,38007
+nlec_port,timed_endpoints,20147
+nlec_port,wire_length_um,1.82689e+06
 nlec_top,bench_latency_cycles,30
 nlec_top,bench_latency_spread_cycles,0
 nlec_top,bench_replica_interval_cycles,16
