@@ -232,7 +232,7 @@ def verdict(args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Judge the reset crossing simulations of the top's netlist with its delays.")
     sub = parser.add_subparsers(dest="command", required=True)
     sdf = sub.add_parser("sdf")
     sdf.add_argument("source")
