@@ -183,7 +183,8 @@ foreach table $tables {
 # spares-4). A spare flop whose clock slew is over 0.10 ns at slow here takes a buffer of its own halfway to its
 # driver, and another halfway to that buffer while the slew stays over, up to three. The routed wires read more
 # than these estimates: on a top routed without the buffers, eight spare flops read 0.179 to 0.342 ns at slow
-# (repair-top-4), and one buffer left spare_003 at 0.214 ns here (repair-top-5).
+# (repair-top-4), and one buffer left spare_003 at 0.214 ns here (repair-top-5). The buffers' names do not begin
+# with the spare group's, since the spare check counts every cell so named as one of the group's.
 set spare_clock_slew 0.10
 set spare_clock_buffer sg13g2_buf_8
 set spare_clock_steps 3
@@ -201,7 +202,7 @@ foreach inst [$block getInsts] {
         insert_buffer -load_pins [get_pins $name/CLK] -buffer_cell $spare_clock_buffer \
             -location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] \
                 [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]] \
-            -buffer_name ${name}_clock_leaf$step -net_name ${name}_clock$step
+            -buffer_name clock_leaf${step}_$name -net_name clock${step}_$name
         estimate_parasitics -placement
     }
     if {$step > 1} {

@@ -56,6 +56,10 @@ set eco_slew_margin 35
 # scan_en and scan_mode are held by case analysis in both of sign-off's modes, and left free only in the flow's
 # constraints, so their budgets are not judged. The hold uncertainty is the constraints' 0.05 ns.
 set port_hold_cell sg13g2_dlygate4sd1_1
+# A delay cell goes in only where the port's setup at slow keeps the ECO's setup margin after it. On the top of
+# repair-top-7 the two steps put two cells ahead of each partition's rst_n, and u_port2's read -0.156 ns of setup
+# in the final report. The cell's delay at slow is taken as 0.5 ns.
+set port_hold_cell_delay 0.5
 set hold_uncertainty 0.05
 set port_hold_steps 2
 set port_hold_untimed {scan_en scan_mode}
@@ -152,6 +156,16 @@ proc hold_port_budgets {tag} {
         if {![dict size $short]} break
         foreach key [dict keys $short] {
             lassign $key name port
+            set setup_paths [find_timing_paths -through [get_pins $name/$port] -path_delay max -scenes slow \
+                -group_path_count 1]
+            if {[llength $setup_paths]} {
+                set setup [sta::time_sta_ui [[lindex $setup_paths 0] slack]]
+                if {$setup - $::port_hold_cell_delay < $::eco_setup_margin} {
+                    puts [format "port hold budget: %s/%s left short, its setup at slow is %.3f ns" $name $port $setup]
+                    dict unset short $key
+                    continue
+                }
+            }
             set iterm [[$block findInst $name] findITerm $port]
             set box [$iterm getBBox]
             set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
