@@ -555,7 +555,7 @@ if {$held != 3} {
 # The top's chains run from scan_in to scan_out through SCD and Q, each in one clock domain, and together hold
 # every scan flop of the top.
 proc clock_root {iterm} {
-    for {set depth 0} {$depth < 32} {incr depth} {
+    for {set depth 0} {$depth < 64} {incr depth} {
         set net [$iterm getNet]
         if {$net eq "NULL"} {
             return ""

@@ -59,3 +59,9 @@ scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the slave samples the core reset as data through two fclk flops without reset, which test mode bypasses"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "with scan_mode high the slave's core-ready takes rst_n through the bypass of its two fclk flops, and the tester holds rst_n high while it shifts (integration notes, Resets)"
