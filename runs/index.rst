@@ -531,6 +531,56 @@ the banks. The records beside this file give cause and fix.
      - 5,293
      - 
      - 
+   * - repair-top-4
+     - nlec_top
+     - 523383d on repair-1f's views
+     - routed repair, stopped
+     - +0.280 (global route)
+     - 0
+     - +0.049 (global route)
+     - 0
+     - 0
+     - 
+   * - repair-top-5
+     - nlec_top
+     - 8adb275 on repair-1h's views
+     - global route, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - repair-top-6
+     - nlec_top
+     - 3bc24a2 on repair-1h's views
+     - routed repair, stopped (one router marker after 60 iterations)
+     - +0.187 (routed)
+     - 0
+     - 
+     - 0
+     - 1
+     - 
+   * - repair-top-7
+     - nlec_top
+     - 67bdeef on repair-1h's views
+     - final; sign-off stopped (crossings, clocks failed)
+     - -0.156
+     - -0.247
+     - +0.062
+     - 0
+     - 0
+     - 
+   * - repair-top-8
+     - nlec_top
+     - edb801f on repair-1h's views
+     - final
+     - +0.367
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 
 
 Records, by title:
 

@@ -248,9 +248,39 @@ its nearest flop's clock, failed sign-off's ``clocks`` on four pins (``spare_012
 150 ps at typ), while its ``electrical`` and ``antenna`` passed. On the rebuilt top the step buffered ten spare
 flops whose clock slew read 0.215 to 0.790 ns at slow on placement estimates, more than sign-off would have
 failed, and both it and the band's reserve were taken out again. The band is the one north of the tables at the
-west end of ``u_port2``'s pins, which was already one track short in top-route-2. The top is therefore not routed
-in this run. Its sign-off, flat timing across the hierarchy, and the checks on its final netlist (the reset crossing
-check, the scan shift of the top and the gate-level latency run) did not run on the repaired RTL.
+west end of ``u_port2``'s pins, which was already one track short in top-route-2. The top was therefore not routed
+in these three runs.
+
+The top on the frozen outline (repair-top-4 to repair-top-8)
+------------------------------------------------------------
+
+Built on the frozen partition outline (repair-1f's views), the same top flow routed globally with no overflow
+(repair-top-4), which confirms the grown outline as the cause. Its routed wires read 0.179 to 0.342 ns of clock
+slew at slow on eight spare flops (``spare_011`` and ``spare_012`` the worst), where sign-off's ``clocks`` allows
+150 ps at typ, so the tree stage's spare clock buffers came back, now repeated halfway to the last buffer while a
+flop's slew stays over 0.10 ns at slow on placement estimates: one buffer left ``spare_003`` at 0.214 ns
+(repair-top-5, stopped at global route), two take every spare flop under 0.09 ns. The top built on repair-1h's
+views without the buffers (repair-top-6) was stopped in its routed repair, where the router had held one marker
+through 60 iterations.
+
+repair-top-7 routed clean, but its routed repair had put two delay cells ahead of every partition's ``rst_n`` for
+the top's hold share at fast (-0.137 to -0.062 ns), and ``u_port2``'s ``rst_n`` then read -0.156 ns of setup at
+slow in the final report. The port hold step now leaves a port short, and says so, where its setup at slow less
+the delay cell's 0.5 ns would fall under the ECO's margin: it leaves all four ``rst_n`` pins (setup +0.178 to
++0.317 ns), so their hold shares at fast stay at -0.105 ns at worst, which flat timing judges. Sign-off of
+repair-top-7 (stopped during DRC, with the partition's run in another folder) failed ``crossings`` in ``shift``,
+where the slave's core-ready takes ``rst_n`` through its test-mode bypass: the crossing is now listed for
+``shift`` with the tester's rule that holds ``rst_n`` high while it shifts, and passes. It also failed
+``clocks`` on one port register, ``spare_000`` (the first flop of a top scan chain), clocked 0.587 ns after the
+port registers' mean at slow against 0.5 ns: the spare flops in the strip's west end hang on a long repeated
+clock wire. Lifting each spare's buffer chain one level up the tree moved those arrivals by only -0.10 to
++0.15 ns on placement estimates, so that was not built. The final floorplan check followed a clock only 32 cells
+up and took a spare flop behind its buffers for a chain of mixed clocks; it now follows 64.
+
+repair-top-8 is the top of record: global route with no overflow and +0.305 ns at slow, the routed repair from
++0.028 to +0.114 ns of setup at slow with every hold at fast at +0.058 ns or more, and its final report +0.367 ns
+of setup at slow and +0.061 ns of hold at fast; on the kit's views +0.114 ns and +0.058 ns. Its detailed route and
+routed repair took 22 minutes each.
 
 What was run
 ------------

@@ -9,7 +9,7 @@ scorer promotes strong terms from the pool of 665. The design is four copies of 
 
 ![routed top](runs/images/nlec_top.png)
 
-The routed top of run release-4: the four partitions, the strip with the score tables at its east end facing the
+The routed top of run repair-top-8: the four partitions, the strip with the score tables at its east end facing the
 channel between their rows, and the east column with the AHB slave and the fuse keep-out at its south end.
 
 ## Release 1.3, in work
@@ -33,20 +33,19 @@ needs it, so its patches and tools stay in `eco/` and `flow/eco.mk`, outside the
 `make eco1-synth` and `make eco1-patch` run at commit 61436a3, where the Makefile includes `flow/eco.mk`.
 
 The new run is repair-1 (record "Three repairs and the new run of both levels (repair-1)"), in which the
-partition took six runs. Its state:
+partition took eight runs. Its state:
 
 | level | result | run |
 |---|---|---|
-| `nlec_port`, derived outline | SIGNOFF FAIL on `goals` (die area 1,568,800 um2 against 1,561,206: the floorplan had derived a larger outline from the grown netlist) and `record` (against runs/signoff.csv); the other 28 checks passed, setup +0.050 ns at slow and hold +0.007 ns at fast; on the kit's views setup -0.097 ns and hold -0.011 ns at fast | repair-1e |
-| `nlec_port`, frozen outline (the floorplan as committed) | sign-off stopped after `slack` failed (setup -0.148 ns at slow at the list entries' clock gates, hold -0.012 ns at slow at a bank input) and `electrical` (one bank output at 80.3 fF against 64) | repair-1f |
-| `nlec_top` | not routed: global route stopped with 29 to 38 overflows in the strip's north band in two runs, on the grown partition outline; not signed off, and flat timing did not run | repair-top-1, repair-top-2 |
+| `nlec_port`, frozen outline | SIGNOFF PASS (29 checks; `record` renewed with `--record`, since the timed endpoints rose by a fifth with `scan_en` timed in `shift`): setup +0.159 ns at slow, hold +0.064 ns, 582,450 um2 of cells, 32.69 mW (2.8% over release 1.2); on the kit's views setup +0.097 ns and hold +0.043 ns at fast | repair-1h |
+| `nlec_top` | SIGNOFF FAIL on `clocks` and `record`, 29 checks passed (DRC, LVS, crossings, slack, electrical, power and levels among them): one port register, `spare_000`, is clocked 0.594 ns after the port registers' mean at slow against 0.5 ns; `record` is not renewed on a failing run (timed endpoints +19%, excepted endpoints 4,378 against 358, cell area +3.6%, power 156.71 mW, +4.4%); setup +0.333 ns and hold +0.072 ns in sign-off, +0.114 ns and +0.058 ns on the kit's views | repair-top-8 |
 
-In repair-1e the partition's setup in sign-off is under release 1.2's +0.150 ns margin, and its power (33.58 mW) is
-5.6% over release 1.2's. Its setup at the list entries' clock gates moves by 0.2 to 0.4 ns between global route
-and the routed wires from one run to the next, so the partition needs a repair on its routed wires. The top's floorplan is drawn around the frozen partition outline, which the grown one moved by up
-to 3.8 um, and that is the likely cause of its overflow. Release 1.3 is not cut: that needs both levels closed on
-the frozen outline, `make signoff` from a clean checkout with SIGNOFF PASS at both levels and every own check
-passing, then `signoff run --release` on both. The figures in the sections below are release 1.2's.
+The partition closed with two steps of its flow: the tree stage takes out the tree builder's surplus delay
+buffers ahead of a clock gate whose registers are clocked late, which had delayed the port enable register that
+launches the list entries' enable paths, and a stage after detailed routing repairs on the extracted wires at
+sign-off's scaling. The top routed once the partition kept its frozen outline; its spare flops now take clock buffers against their slew, and the first of a top scan chain is late behind them, which tb/pending lists. Release 1.3 is not cut: that needs `make signoff` from a clean checkout with SIGNOFF
+PASS at both levels and every own check passing, then `signoff run --release` on both. The figures in the
+sections below are release 1.2's.
 
 ## Release 1.2
 
@@ -118,8 +117,9 @@ These are release 1.2's figures. All come from run release-4 unless the run colu
 
 ## What is signed off and what is open
 
-The design as it now stands, with STATUS bit 2 and the three repairs, is not signed off: the top of repair-1 is not
-routed (section "Release 1.3, in work" and tb/pending). Release 1.2 is signed off by the sign-off command at
+The design as it now stands, with STATUS bit 2 and the three repairs, is signed off at the partition (repair-1h)
+and not at the top, which fails sign-off's `clocks` check on one spare flop (repair-top-8; section "Release 1.3,
+in work" and tb/pending). Release 1.2 is signed off by the sign-off command at
 both levels at every target (release-4), with setup of at least +0.150 ns at slow in sign-off and of at least 0 on
 the kit's views. The ECO stage's own slack
 agrees with a fresh session on its database, and a fresh session on sign-off's views agrees with sign-off
