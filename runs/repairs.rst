@@ -287,9 +287,22 @@ What was run
 
 - The bench at both levels through sign-off's bench check (15 of 15 and 16 of 16 items), with ``overrun`` in
   the ``corner`` entry.
-- ``.ci/run`` from a clean clone with an empty HOME: 7 of 7 steps passed at ac4f38e and at 6493506 (the frozen
-  outline), the scan enable check on the placed partition and the top's placement among them.
-- ``check-reset-crossing`` on the final netlist of the release 1.2 RTL (fails, as above) and on the synthesized
-  netlist of the repaired RTL (passes). It has not run on a final netlist of the repaired RTL.
-- Not run on the repaired RTL: the top's sign-off, flat timing, the top's scan shift, the four-state reset check,
-  the gate-level latency run, the hand-off views and the layout pictures.
+- ``.ci/run`` from a clean clone with an empty HOME: 7 of 7 steps passed at ac4f38e, at 6493506 (the frozen
+  outline) and at edb801f (the flow of repair-1h and repair-top-8).
+- ``signoff run`` on both levels' final databases: ``nlec_port`` SIGNOFF PASS (repair-1h, with ``--record``),
+  ``nlec_top`` SIGNOFF FAIL on ``clocks`` and ``record`` (repair-top-8).
+- Flat timing across the hierarchy on repair-1h and repair-top-8, both modes, both corners, both view sets:
+  every path meets, setup +0.265 ns at slow (+0.114 ns on the kit's views) and hold +0.064 ns at fast (+0.043 ns),
+  but ``scan_en`` misses its partition hold budget in ``shift`` at fast at ``u_port2`` (0.037 ns) and ``u_port3``
+  (0.201 ns), 0.064 and 0.227 ns on the kit's views: the top's routed repair leaves ``scan_en`` out of its port
+  hold step, on the ground that every mode holds it, which the third repair made untrue in ``shift``. The
+  partition budget table (integration notes) is regenerated from this run.
+- The own checks on these databases, each passing: the floorplan checks of both levels and their bad inputs, the
+  scan shift of both levels and the broken chain, the four-state reset check and its bad input, the gate-level
+  latency run and its bad inputs, the TopMetal2 spacing check and its cases, the bus table check and its bad
+  table, ``check-reset-crossing`` (669 offsets at slow and at fast on the final netlist) and its bad slave, the
+  flat timing test, and the ECO comparison and its test. ``reset_crossing.py`` had stopped on every run since its
+  file header was taken out (5129d0c), so the check could not judge a netlist between then and 5a120b5.
+- Not run: ``make signoff`` from a clean checkout (each level was built in stages, with eight threads, and
+  repair-top-8 in a second checkout of edb801f on repair-1h's views, whose stage folder was then copied into the
+  build folder, where make found every stage current), the hand-off views and ``signoff run --release``.

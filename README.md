@@ -138,6 +138,13 @@ closed it.
 
 Weaknesses found and left open:
 
+- Release 1.3's flat timing (repair-1h with repair-top-8) meets on every path, but `scan_en` misses its partition
+  hold budget in `shift` at fast at `u_port2` and `u_port3` (by 0.037 and 0.201 ns): the top's routed repair leaves
+  `scan_en` out of its port hold step, as held in every mode, which is no longer true in `shift`.
+- In the top's `shift` mode `scan_en` has its input delay against `fabric_clk`, so its paths to the core's scan
+  flops are timed by the fabric-to-core bound of 50 ns rather than by a clock check (4,378 excepted endpoints
+  against 358 in release 1.2).
+
 - The ECO stage estimates a port's top share from the partition's abstract. On release-3's top the estimate was
   on the safe side for outputs, and 0.012 ns above flat timing for `u_port1`'s `scan_in[1]`, an input, so the
   stage's 0.05 ns margin leaves +0.025 ns there in flat timing on the kit's views (release-4).
