@@ -53,8 +53,9 @@ set eco_slew_margin 35
 # port short of the flow's hold margin gets a delay cell on the top's side: ahead of an input pin, or ahead of the
 # top's loads of an output. On release-3's routed top this read -0.017 ns for cfg_rdata[14] at fast, where flat
 # timing read -0.008, and 0.033 ns at slow, where it read 0.078: the estimate errs on the safe side.
-# scan_en and scan_mode are held by case analysis in both of sign-off's modes, and left free only in the flow's
-# constraints, so their budgets are not judged. The hold uncertainty is the constraints' 0.05 ns.
+# scan_mode is held by case analysis in both of sign-off's modes, and left free only in the flow's constraints, so
+# its budget is not judged. scan_en is timed in shift, so its budget is judged like any other port's. The hold
+# uncertainty is the constraints' 0.05 ns.
 set port_hold_cell sg13g2_dlygate4sd1_1
 # A delay cell goes in only where the port's setup at slow keeps the ECO's setup margin after it. On the top of
 # repair-top-7 the two steps put two cells ahead of each partition's rst_n, and u_port2's read -0.156 ns of setup
@@ -62,7 +63,7 @@ set port_hold_cell sg13g2_dlygate4sd1_1
 set port_hold_cell_delay 0.5
 set hold_uncertainty 0.05
 set port_hold_steps 2
-set port_hold_untimed {scan_en scan_mode}
+set port_hold_untimed {scan_mode}
 
 # The earliest data arrival at a pin in one scene, since a path's own points carry no arrival.
 proc scene_min_arrival {pin scene} {

@@ -237,8 +237,12 @@ proc restitch {bit flops} {
         error "chain $bit: no flop with a reset that logic feeds"
     }
     set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    # The chain's first flop is on the scan input's port path, whose register must see the clock near the mean, so
+    # spare flops never head a chain: the first flop's spares follow it.
+    set head [lindex $order 0]
     set order [concat {*}[lmap flop $order {
-        concat [expr {[dict exists $::spares_ahead $flop] ? [dict get $::spares_ahead $flop] : {}}] [list $flop]
+        set spares [expr {[dict exists $::spares_ahead $flop] ? [dict get $::spares_ahead $flop] : {}}]
+        expr {$flop eq $head ? [concat [list $flop] $spares] : [concat $spares [list $flop]]}
     }]]
 
     set previous [[$block findBTerm "scan_in\[$bit\]"] getNet]
@@ -259,17 +263,37 @@ proc restitch {bit flops} {
 
 set core_flops [concat {*}[lmap bit $core_chains {chain_flops $bit}]]
 
-# A spare flop on the fabric clock goes into the fabric chain just ahead of its nearest fabric flop.
-dict for {spare flop} $fabric_spares {
-    set before [[$flop findITerm SCD] getNet]
-    [$flop findITerm SCD] disconnect
-    [$spare findITerm SCD] connect $before
+# A spare flop on the fabric clock goes into the fabric chain just ahead of its nearest fabric flop, or just after
+# it where that flop heads the chain, since the head is on the scan input's port path.
+proc spare_scan_q {spare} {
     set net [[$spare findITerm Q] getNet]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "[$spare getName]_scan_q"]
+        set net [odb::dbNet_create [ord::get_db_block] "[$spare getName]_scan_q"]
         [$spare findITerm Q] connect $net
     }
-    [$flop findITerm SCD] connect $net
+    return $net
+}
+dict for {spare flop} $fabric_spares {
+    set before [[$flop findITerm SCD] getNet]
+    if {![llength [$before getBTerms]]} {
+        [$flop findITerm SCD] disconnect
+        [$spare findITerm SCD] connect $before
+        [$flop findITerm SCD] connect [spare_scan_q $spare]
+        continue
+    }
+    set after [[$flop findITerm Q] getNet]
+    set next {}
+    foreach iterm [$after getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend next $iterm
+        }
+    }
+    if {[llength $next] != 1} {
+        error "[$flop getName] heads the fabric chain with [llength $next] scan loads"
+    }
+    [lindex $next 0] disconnect
+    [$spare findITerm SCD] connect $after
+    [lindex $next 0] connect [spare_scan_q $spare]
 }
 
 # A spare flop goes into the chain just ahead of its nearest flop, so that it drives only a short scan net and no
