@@ -5,6 +5,7 @@
     "rtl/nlec_clock_gate.sv",
     "rtl/nlec_sync.sv",
     "rtl/nlec_reset_sync.sv",
+    "rtl/nlec_sync_bypass.sv",
     "rtl/nlec_sram_2p256x32.sv",
     "rtl/nlec_window.sv",
     "rtl/nlec_term_gen.sv",

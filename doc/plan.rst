@@ -147,8 +147,8 @@ Clocks, resets and test
 
 The two clocks are asynchronous. The only paths between them are the four-phase handshake (request and
 acknowledge through two-flop synchronizers, held address, data and read data) and the core reset, which the
-slave samples as data through two ``fclk`` flops without reset, so that a fabric reset alone does not hide a
-running core. Each crossing is bounded by a maximum delay of one period of the capturing clock (7.5 ns into
+slave samples as data through a two-flop synchronizer on ``fclk`` without reset (``nlec_sync_bypass``, which
+``scan_mode`` bypasses), so that a fabric reset alone does not hide a running core. Each crossing is bounded by a maximum delay of one period of the capturing clock (7.5 ns into
 the core and 20 ns into the fabric in ``func``, 50 ns in ``shift``), with the clock latencies left out, and hold
 is not checked between the two clocks.
 

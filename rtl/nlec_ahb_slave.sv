@@ -41,17 +41,17 @@ module nlec_ahb_slave (
   state_t state_next;
 
   // CORE RESET VIEW
-  // rst_n is sampled as data by two flops without reset, so its assertion reaches the state and response flops
-  // only through fclk flops, and a fabric reset alone leaves the view of a running core intact. Test mode passes
-  // rst_n around them, as it does around the reset synchronizers.
-  logic [1:0] core_seen;
-  logic       core_ready;
+  // rst_n is sampled as data by a synchronizer without reset, so its assertion reaches the state and response
+  // flops only through fclk flops, and a fabric reset alone leaves the view of a running core intact. Test mode
+  // passes rst_n around it.
+  logic core_ready;
 
-  always_ff @(posedge fclk) begin
-    core_seen <= {core_seen[0], rst_n};
-  end
-
-  assign core_ready = scan_mode ? rst_n : core_seen[1];
+  nlec_sync_bypass u_core_sync (
+    .clk       (fclk),
+    .scan_mode (scan_mode),
+    .d         (rst_n),
+    .q         (core_ready)
+  );
 
   // ACKNOWLEDGE SYNCHRONIZER
   logic ack_sync;

@@ -58,10 +58,10 @@ reason = "held address, write data and read data, loaded only while the handshak
 scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the slave samples the core reset as data through two fclk flops without reset, which test mode bypasses"
+reason = "the slave samples the core reset as data through nlec_sync_bypass, a two-flop fclk synchronizer without reset, which test mode bypasses"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "with scan_mode high the slave's core-ready takes rst_n through the bypass of its two fclk flops, and the tester holds rst_n high while it shifts (integration notes, Resets)"
+reason = "with scan_mode high the slave's core-ready takes rst_n through the test bypass of nlec_sync_bypass, and the tester holds rst_n high while it shifts (integration notes, Resets)"
