@@ -199,9 +199,11 @@ are high at a rising edge. Responses:
    * - core-side access refused (a partition's ``cfg_err``, a bad ``ERR_LAG`` value, a score table that is busy)
      - two-cycle ERROR, nothing is changed
    * - core domain in reset when the transfer starts
-     - two-cycle ERROR, no crossing is started
+     - two-cycle ERROR, no crossing is started. A transfer that starts at the first or second rising edge of
+       ``fclk`` after ``rst_n`` falls gets it after wait states (see Resets).
    * - core reset asserted while the transfer waits
-     - two-cycle ERROR, and a write may or may not have been performed
+     - ERROR from the third rising edge of ``fclk`` after the fall, unless the core's answer arrives first. A write
+       may or may not have been performed.
    * - any other transfer
      - ``hreadyout`` low until the core answers, then OKAY with ``hrdata`` valid for a read
 

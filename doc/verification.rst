@@ -51,8 +51,10 @@ Checks in every run
   carries the expected value. No replica strobe comes without a transmit strobe, none follows a dropped strobe,
   and none is high while ``rst_n`` is low.
 - Every AHB transfer completes within 80 ``fclk`` cycles. An ERROR is exactly two cycles (``hresp`` high with
-  ``hreadyout`` low, then both high), and an ERROR for a bad size, a bad alignment, an unmapped address or a core
-  in reset comes without wait states. IDLE, BUSY and unselected transfers are answered OKAY without waiting.
+  ``hreadyout`` low, then both high), and an ERROR for a bad size, a bad alignment or an unmapped address comes
+  without wait states. An ERROR for a core in reset comes from the third rising edge of ``fclk`` after ``rst_n``
+  falls, and without wait states for a transfer that starts at that edge or later. IDLE, BUSY and unselected
+  transfers are answered OKAY without waiting.
 - With no transfer in its data phase, the slave drives ``hreadyout`` high and ``hresp`` low, and it does so while
   another slave holds ``hready`` low. ``hreadyout`` is high whenever ``frst_n`` is low.
 - ``scan_in`` carries random data, so any path from it into the function shows as a mismatch.
@@ -285,7 +287,8 @@ Decisions where the specification leaves room
 - After ``rst_n`` rises, ERROR is accepted for a transfer taken at the first or second ``fclk`` edge, and OKAY is
   required from the third. With ``scan_mode`` high, OKAY is required from the first, and every transmit strobe
   after the release must start a pass.
-- An ERROR for a bad size, a bad alignment, an unmapped address or a core in reset must come without wait states.
+- An ERROR for a bad size, a bad alignment or an unmapped address must come without wait states, and one for a
+  core in reset from the third rising edge of ``fclk`` after ``rst_n`` falls.
 - The NEW bit that a LIST write with VALID clear leaves is not checked.
 - A transmit strobe within four core cycles after ``rst_n`` rises may or may not start a pass. Its replica, if
   any, must be 0 and on time.
