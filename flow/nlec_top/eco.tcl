@@ -62,7 +62,9 @@ set port_hold_cell sg13g2_dlygate4sd1_1
 # in the final report. The cell's delay at slow is taken as 0.5 ns.
 set port_hold_cell_delay 0.5
 set hold_uncertainty 0.05
-set port_hold_steps 2
+# A port takes one cell a step, about 0.12 ns at fast. scan_en's tree to u_port2 read 0.41 ns short at fast here,
+# so a port may take up to six.
+set port_hold_steps 6
 set port_hold_untimed {scan_mode}
 
 # The earliest data arrival at a pin in one scene, since a path's own points carry no arrival.
