@@ -95,7 +95,14 @@ proc check_spares {reach near_names near_reach share_band clock_ports} {
                 }
                 if {[$iterm isOutputSignal]} {
                     if {$net eq "NULL" || [string match sg13g2_tie* $master]} continue
-                    if {$pin ne "Q" || [llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+                    # An antenna diode that the router's repair put on the scan net is no load.
+                    set terms [llength [$net getBTerms]]
+                    foreach other [$net getITerms] {
+                        if {[[[$other getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+                            incr terms
+                        }
+                    }
+                    if {$pin ne "Q" || $terms > 2} {
                         lappend misses "spare [$inst getName] drives [$net getName]"
                     }
                     continue

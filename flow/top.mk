@@ -136,7 +136,8 @@ check-top-final: $(TOP)/6_final.odb
 
 # The check must fail on a database with a partition in the wrong orientation, a cell in the fuse keep-out, a
 # table's capture flop moved away from its pin, no Metal2 obstruction over u_port3, one partition scan register
-# moved away from its partition and another taken off its chain, and on one without the spare groups near a flop.
+# moved away from its partition and another taken off its chain, and a spare flop that drives a spare inverter
+# (while another's antenna diode on its scan net passes), and on one without the spare groups near a flop.
 # The scan enable check must fail on shift constraints that hold scan_en.
 test-check-top: $(TOP)/5_place.odb
 	@mkdir -p $(TOP)/tests
@@ -157,6 +158,10 @@ test-check-top: $(TOP)/5_place.odb
 	    'set stages {}' 'foreach cell [$$block getInsts] {' \
 	    '    if {[string match g_scan_stage* [$$cell getName]]} { lappend stages $$cell }' '}' \
 	    '[lindex $$stages 0] setLocation 200000 1200000' '[[lindex $$stages 1] findITerm SCD] disconnect' \
+	    '[$$block findInst spare_001_inv_1_0] setDoNotTouch 0' '[$$block findInst spare_002_antennanp_0] setDoNotTouch 0' \
+	    'set inverter [[$$block findInst spare_001_inv_1_0] findITerm A]' '$$inverter disconnect' \
+	    '$$inverter connect [[[$$block findInst spare_001_sdfrbpq_1_0] findITerm Q] getNet]' \
+	    '[[$$block findInst spare_002_antennanp_0] findITerm A] connect [[[$$block findInst spare_002_sdfrbpq_1_0] findITerm Q] getNet]' \
 	    'write_db $(TOP)/tests/bad_floorplan.odb' | $(top_openroad) > $(TOP)/tests/bad_floorplan.log 2>&1
 	@if $(TOP_ENV) ODB=$(TOP)/tests/bad_floorplan.odb $(OPENROAD) -no_init -no_splash -exit \
 	        flow/check_floorplan_top.tcl > $(TOP)/tests/check_bad_floorplan.log 2>&1; then \
@@ -167,6 +172,8 @@ test-check-top: $(TOP)/5_place.odb
 	@grep -q "no Metal2 obstruction covers partition u_port3" $(TOP)/tests/check_bad_floorplan.log
 	@grep -q "partition scan registers farther than" $(TOP)/tests/check_bad_floorplan.log
 	@grep -q "scan loads on" $(TOP)/tests/check_bad_floorplan.log
+	@grep -q "spare spare_001_sdfrbpq_1_0 drives" $(TOP)/tests/check_bad_floorplan.log
+	@! grep -q "spare spare_002_sdfrbpq_1_0 drives" $(TOP)/tests/check_bad_floorplan.log
 	@echo "check_floorplan_top fails on the bad floorplan, as it must"
 	env ODB=$< OUT=$(TOP)/tests/no_spare_group.odb 'TARGET=g_scan_stage[0].u_scan_stage/partition_scan_in[0]_reg' \
 	    REACH=315 $(top_openroad) tests/cases/no_spare_group.tcl > $(TOP)/tests/no_spare_group.log 2>&1
