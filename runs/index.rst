@@ -581,6 +581,26 @@ the banks. The records beside this file give cause and fix.
      - 0
      - 0
      - 
+   * - repair-top-10
+     - nlec_top
+     - d6a73b9 on repair-1h's views
+     - final
+     - +0.258
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 
+   * - repair-top-11
+     - nlec_top
+     - 4309af2 on repair-1h's views
+     - final; sign-off +0.348, hold +0.072
+     - +0.323
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 
 
 Records, by title:
 
@@ -618,4 +638,5 @@ Records, by title:
 - "ECO 1 on the spares, first mapping and routing (eco1-1)": the patch, its check against the patched synthesis and
   four rounds of held-wires routing.
 - "Three repairs and the new run of both levels (repair-1)": the three faults with their failing and passing tests,
-  the partition's six runs to close setup, its sign-off, and the top's global route that did not converge.
+  the partition's runs to close setup and its sign-off, and the top's runs from a global route that did not
+  converge to its sign-off (repair-top-1 to repair-top-11).

@@ -36,8 +36,8 @@ Each test was run on the design before its mend and failed, and passes after it.
 
 The window now takes the code captured with the pass start. The error, the lag and every setting were already
 captured there, and commands and configuration requests are one at a time, so no other strobe data register has
-the race. The slave samples ``rst_n`` through two ``fclk`` flops without reset, which test mode bypasses as it
-bypasses the reset synchronizers. A fabric reset then leaves the slave's view of a running core intact: the first
+the race. The slave samples ``rst_n`` through a two-flop synchronizer on ``fclk`` without reset (``nlec_sync_bypass``),
+which test mode bypasses as it bypasses the reset synchronizers. A fabric reset then leaves the slave's view of a running core intact: the first
 version of the mend cleared the flops with ``frst_n``, and the bench's ``fabric_reset`` run failed on it
 (``access 0 after release answered ERROR``), and so did ``core_reset`` in test mode, since that version also
 dropped the bypass. The release count is unchanged
@@ -272,8 +272,8 @@ repair-top-7 (stopped during DRC, with the partition's run in another folder) fa
 where the slave's core-ready takes ``rst_n`` through its test-mode bypass: the crossing is now listed for
 ``shift`` with the tester's rule that holds ``rst_n`` high while it shifts, and passes. It also failed
 ``clocks`` on one port register, ``spare_000`` (the first flop of a top scan chain), clocked 0.587 ns after the
-port registers' mean at slow against 0.5 ns: the spare flops in the strip's west end hang on a long repeated
-clock wire. Lifting each spare's buffer chain one level up the tree moved those arrivals by only -0.10 to
+port registers' mean at slow against 0.5 ns: the spare flops at the south end of the east column, where the
+core clock has no other sink, hang on a long repeated clock wire. Lifting each spare's buffer chain one level up the tree moved those arrivals by only -0.10 to
 +0.15 ns on placement estimates, so that was not built. The final floorplan check followed a clock only 32 cells
 up and took a spare flop behind its buffers for a chain of mixed clocks; it now follows 64.
 
@@ -282,27 +282,87 @@ repair-top-8 is the top of record: global route with no overflow and +0.305 ns a
 of setup at slow and +0.061 ns of hold at fast; on the kit's views +0.114 ns and +0.058 ns. Its detailed route and
 routed repair took 22 minutes each.
 
+The chain heads, the slave's synchronizer and scan_en's hold (repair-top-10, repair-top-11)
+-------------------------------------------------------------------------------------------
+
+``spare_000`` was a port register only because it headed the southern core chain: a chain's first flop is on
+its scan input's port path, and placement put each spare flop just ahead of its nearest flop, here the chain's
+first. The spare flops at the south end of the east column have no core-clock sink near them, so their clocks
+come late over a long repeated wire. Spare flops now never head a chain: the first flop's spares follow it, in
+the two core chains and in the fabric chain alike. The same top run took the slave's core reset view as the
+synchronizer module ``nlec_sync_bypass`` (``u_ahb/u_core_sync``), which changes only the top's netlist, and the
+routed repair's port hold step now judges ``scan_en``.
+
+repair-top-10 was built from synthesis on repair-1h's views. The southern chain now starts at
+``u_scorer/capture[191]_reg``, and sign-off's ``clocks`` check alone on its final database passed, with 0.272 ns
+of port skew at slow in ``func`` (0 of 186 port registers over 0.5 ns). Its routed repair read ``u_port2``'s and
+``u_port3``'s ``scan_en`` 0.411 and 0.349 ns short of their hold budgets at fast, and its two steps of one
+delay cell each (about 0.12 ns at fast) could not close that. Its final floorplan check also failed on
+``spare_013``, whose scan net had taken an antenna diode in the router's repair, which the spare check counted as
+a second load. The check no longer counts diodes, and the top's bad floorplan now holds both a spare flop that
+drives a spare inverter, which it must report, and a diode on another spare's scan net, which it must not.
+
+repair-top-11 is repair-top-10 to detailed route with up to six port hold steps in the routed repair. ``scan_en``
+took six cells at ``u_port2`` and five at ``u_port3``, and the step's last reading was +0.046 ns at fast before
+``u_port2``'s sixth. Its sign-off failed only ``levels``, because the partition's run in the build folder predated
+the slave's RTL change, which the partition's bench also reads. The partition's sign-off was run again on the
+same databases, and then the top's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - repair-top-8
+     - repair-top-11
+   * - port skew at slow, ``func``, ``core_clk``
+     - 0.594 ns (``spare_000``)
+     - 0.277 ns (``pin_scan_out[1]_reg`` of the first scan stage)
+   * - sign-off setup at slow, hold at fast
+     - +0.333 / +0.072 ns
+     - +0.348 / +0.072 ns
+   * - kit's views, setup at slow, hold at fast
+     - +0.114 / +0.058 ns
+     - +0.090 / +0.055 ns
+   * - flat timing, ``scan_en`` hold budget at fast in ``shift``, worst partition
+     - 0.201 ns short (``u_port3``)
+     - +0.100 ns (``u_port0``; +0.064 on the kit's views)
+   * - cell area, power
+     - 380,170 um2, 156.71 mW
+     - 379,770 um2, 156.62 mW
+
+Sign-off's ``record`` compares against runs/signoff.csv, which repair-top-11's figures now hold: against release
+1.2's top the timed endpoints rose from 10,636 to 12,716 with ``scan_en`` timed in ``shift``, cell area by 3.5%
+with the spare cells and their clock buffers, and power by 4.3%. The excepted endpoints rose from 358 to 4,382
+because ``scan_en`` has an input delay against each clock in ``shift``: its ``fabric_clk`` delay also reaches the
+core's scan flops, where the fabric-to-core bound of 50 ns covers it, while the same paths are timed against
+``core_clk``. Detailed route and the routed repair took 36 and 34 minutes, against 22 each for repair-top-8,
+with the partition's sign-off run beside them.
+
 What was run
 ------------
 
 - The bench at both levels through sign-off's bench check (15 of 15 and 16 of 16 items), with ``overrun`` in
   the ``corner`` entry.
 - ``.ci/run`` from a clean clone with an empty HOME: 7 of 7 steps passed at ac4f38e, at 6493506 (the frozen
-  outline) and at edb801f (the flow of repair-1h and repair-top-8).
-- ``signoff run`` on both levels' final databases: ``nlec_port`` SIGNOFF PASS (repair-1h, with ``--record``),
-  ``nlec_top`` SIGNOFF FAIL on ``clocks`` and ``record`` (repair-top-8).
-- Flat timing across the hierarchy on repair-1h and repair-top-8, both modes, both corners, both view sets:
-  every path meets, setup +0.265 ns at slow (+0.114 ns on the kit's views) and hold +0.064 ns at fast (+0.043 ns),
-  but ``scan_en`` misses its partition hold budget in ``shift`` at fast at ``u_port2`` (0.037 ns) and ``u_port3``
-  (0.201 ns), 0.064 and 0.227 ns on the kit's views: the top's routed repair leaves ``scan_en`` out of its port
-  hold step, on the ground that every mode holds it, which the third repair made untrue in ``shift``. The
-  partition budget table (integration notes) is regenerated from this run.
-- The own checks on these databases, each passing: the floorplan checks of both levels and their bad inputs, the
-  scan shift of both levels and the broken chain, the four-state reset check and its bad input, the gate-level
-  latency run and its bad inputs, the TopMetal2 spacing check and its cases, the bus table check and its bad
-  table, ``check-reset-crossing`` (669 offsets at slow and at fast on the final netlist) and its bad slave, the
-  flat timing test, and the ECO comparison and its test. ``reset_crossing.py`` had stopped on every run since its
-  file header was taken out (5129d0c), so the check could not judge a netlist between then and 5a120b5.
-- Not run: ``make signoff`` from a clean checkout (each level was built in stages, with eight threads, and
-  repair-top-8 in a second checkout of edb801f on repair-1h's views, whose stage folder was then copied into the
-  build folder, where make found every stage current), the hand-off views and ``signoff run --release``.
+  outline), at edb801f (the flow of repair-1h and repair-top-8) and at 395ff03.
+- ``signoff run`` on both levels' final databases: ``nlec_port`` SIGNOFF PASS (repair-1h, with ``--record``, and
+  again after the slave's RTL change), ``nlec_top`` SIGNOFF FAIL on ``clocks`` and ``record`` (repair-top-8),
+  ``clocks`` alone passed (repair-top-10), FAIL on ``levels`` alone with ``--record`` (repair-top-11, before the
+  partition's run again), then SIGNOFF PASS (repair-top-11).
+- Flat timing across the hierarchy on repair-1h and repair-top-11, both modes, both corners, both view sets:
+  every path meets, setup +0.265 ns at slow (+0.090 ns on the kit's views) and hold +0.064 ns at fast
+  (+0.043 ns), and every partition port is within its budget, ``scan_en`` in ``shift`` by 0.100 ns at least
+  (0.064 ns on the kit's views). The partition budget table (integration notes) is regenerated from this run. On
+  repair-top-8 ``scan_en`` had missed its budget at ``u_port2`` and ``u_port3`` by 0.037 and 0.201 ns.
+- The own checks on repair-1h and repair-top-8, each passing: the floorplan checks of both levels and their bad
+  inputs, the scan shift of both levels and the broken chain, the four-state reset check and its bad input, the
+  gate-level latency run and its bad inputs, the TopMetal2 spacing check and its cases, the bus table check and
+  its bad table, ``check-reset-crossing`` (669 offsets at slow and at fast on the final netlist) and its bad slave,
+  the flat timing test, and the ECO comparison and its test. ``reset_crossing.py`` had stopped on every run since
+  its file header was taken out (5129d0c), so the check could not judge a netlist between then and 5a120b5. On
+  repair-top-11 the top's final floorplan check and scan enable check passed in its final stage, and the top's bad
+  floorplan test with the new spare cases passed.
+- Not run on repair-top-11 itself: the other own checks, the hand-off views and ``signoff run --release``.
+  Each level was built in stages with eight threads, repair-top-10 and repair-top-11 in second checkouts, whose
+  stage folders were copied into the build folder, where make found every stage current.
