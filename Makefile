@@ -8,6 +8,8 @@ YOSYS ?= yosys
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 export THREADS
+# Magic, which sign-off's LVS runs, stops with a segmentation fault when HOME is unset.
+export HOME ?= $(CURDIR)/build/home
 
 TOOL_VERSIONS := $(shell $(YOSYS) -V 2>/dev/null | head -1; $(OPENROAD) -version 2>/dev/null | head -1)
 
