@@ -107,13 +107,13 @@ the width of ``transmit 2`` set to 10 and the stations of ``command 1`` set to 1
 Results
 -------
 
-The check ran on the routed top of run signoff-3 (``6_final.odb``), the first top with the partition scan
-registers. Every stated length lies within the check's tolerance of the length measured on that database. The
-scan rows were split there into scan data (one station, the scan register beside the partition) and
-``scan_en``/``scan_mode`` (no station), and four stated lengths were set from the placed top of that change:
-``scan 0`` and ``scan 2`` now end at the registers on the partition's pin edge rather than at the partition's
-middle, and ``command 0`` and ``score table write 0`` moved with the placement of the strip (1.09 and 1.04 mm
-placed, against 1.5 and 0.8 mm stated before). The bad table is the same table with its two changes.
+The check ran on the routed top of run repair-top-11 (``6_final.odb``). Every stated length lies within the check's
+tolerance of the length measured on that database. Four stated lengths were set from the placed top of run
+signoff-3, the first with the partition scan registers, where the scan rows were split into scan data (one
+station, the scan register beside the partition) and ``scan_en``/``scan_mode`` (no station), and ``scan 0`` and
+``scan 2`` end at the registers on the partition's pin edge. ``command 0`` follows the placement of the strip's
+registers, and was set to 1.4 mm from repair-top-11, where it measured 1.40 mm against the 1.1 mm stated from
+signoff-3. The bad table is the same table with its two changes.
 
 .. list-table::
    :header-rows: 1
@@ -123,12 +123,12 @@ placed, against 1.5 and 0.8 mm stated before). The bad table is the same table w
      - passed
      - failed
      - not checked
-   * - ``6_final.odb``, signoff-3
+   * - ``6_final.odb``, repair-top-11
      - ``flow/bus/buses.csv``
      - 336
      - 0
      - 0
-   * - ``6_final.odb``, signoff-3
+   * - ``6_final.odb``, repair-top-11
      - ``tests/cases/bus_wrong_width.csv``
      - 334
      - 2
