@@ -601,6 +601,16 @@ the banks. The records beside this file give cause and fix.
      - 0
      - 0
      - 
+   * - clean-1
+     - both
+     - 78233e3, make signoff from a clean checkout
+     - final, bit-identical to repair-1h and repair-top-11
+     - +0.105 / +0.323
+     - 0
+     - +0.050 / +0.046
+     - 0
+     - 0
+     - 
 
 Records, by title:
 
@@ -638,5 +648,5 @@ Records, by title:
 - "ECO 1 on the spares, first mapping and routing (eco1-1)": the patch, its check against the patched synthesis and
   four rounds of held-wires routing.
 - "Three repairs and the new run of both levels (repair-1)": the three faults with their failing and passing tests,
-  the partition's runs to close setup and its sign-off, and the top's runs from a global route that did not
-  converge to its sign-off (repair-top-1 to repair-top-11).
+  the partition's runs to close setup and its sign-off, the top's runs from a global route that did not
+  converge to its sign-off (repair-top-1 to repair-top-11), and ``make signoff`` from a clean checkout (clean-1).

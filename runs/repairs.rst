@@ -339,13 +339,37 @@ core's scan flops, where the fabric-to-core bound of 50 ns covers it, while the 
 ``core_clk``. Detailed route and the routed repair took 36 and 34 minutes, against 22 each for repair-top-8,
 with the partition's sign-off run beside them.
 
+make signoff from a clean checkout (clean-1)
+--------------------------------------------
+
+``make signoff THREADS=8`` ran from a clean checkout of 78233e3 with an empty build folder and the lock folder
+beside it. Both levels came out bit-identical to the staged builds: the partition's final GDS and netlist equal
+repair-1h's, and the top's final GDS equals repair-top-11's. Three steps failed, none on the design:
+
+- The partition's sign-off failed ``lvs`` with ``magic exited with -11``. The run had HOME unset, and magic stops
+  with a segmentation fault at start-up without HOME (it runs with HOME empty or naming a missing folder). The Makefile now
+  gives HOME a value when it is unset (346f445). The partition's sign-off run again in that checkout with HOME set
+  gave SIGNOFF PASS, 30 checks.
+- The top's sign-off step, with HOME unset as well, was stopped and run again with HOME set: SIGNOFF FAIL on
+  ``record`` alone, 30 checks passed, because 78233e3's runs/signoff.csv predates repair-top-11's figures. On the
+  same databases with the checkout at a280bfb, whose runs/signoff.csv holds them: SIGNOFF PASS, 31 checks. The
+  stopped step left no line in the run's summary.
+- ``check-bus-table``: ``command 0`` measured 1.40 mm on the routed top against 1.1 mm stated, over the check's 25%
+  tolerance. The stated length follows the strip's placement and is now 1.4 mm (a280bfb); the check then gave
+  336 passed on repair-top-11, and its bad table still fails on its two changes.
+
+Every other own check passed in that run: the floorplan checks of both levels, the scan shift of both levels, the
+four-state reset check, the gate-level latency run, the TopMetal2 spacing check, ``check-reset-crossing`` on the
+top's final netlist, flat timing, and each check's bad input, the ECO comparison's test included. The ECO
+comparison itself (``check-eco-top``) ran after the failed ``record`` run of 78233e3 and passed on its slack.
+
 What was run
 ------------
 
 - The bench at both levels through sign-off's bench check (15 of 15 and 16 of 16 items), with ``overrun`` in
   the ``corner`` entry.
 - ``.ci/run`` from a clean clone with an empty HOME: 7 of 7 steps passed at ac4f38e, at 6493506 (the frozen
-  outline), at edb801f (the flow of repair-1h and repair-top-8) and at 395ff03.
+  outline), at edb801f (the flow of repair-1h and repair-top-8), at 395ff03, at 346f445 and at a280bfb.
 - ``signoff run`` on both levels' final databases: ``nlec_port`` SIGNOFF PASS (repair-1h, with ``--record``, and
   again after the slave's RTL change), ``nlec_top`` SIGNOFF FAIL on ``clocks`` and ``record`` (repair-top-8),
   ``clocks`` alone passed (repair-top-10), FAIL on ``levels`` alone with ``--record`` (repair-top-11, before the
@@ -363,6 +387,8 @@ What was run
   its file header was taken out (5129d0c), so the check could not judge a netlist between then and 5a120b5. On
   repair-top-11 the top's final floorplan check and scan enable check passed in its final stage, and the top's bad
   floorplan test with the new spare cases passed.
-- Not run on repair-top-11 itself: the other own checks, the hand-off views and ``signoff run --release``.
-  Each level was built in stages with eight threads, repair-top-10 and repair-top-11 in second checkouts, whose
-  stage folders were copied into the build folder, where make found every stage current.
+- ``make signoff`` from a clean checkout of 78233e3 (clean-1, above), which rebuilt both levels bit-identical to
+  repair-1h and repair-top-11 and ran every own check on them.
+- Not run: a whole ``make signoff`` at a280bfb or later, the hand-off views and ``signoff run --release``.
+  Each level was first built in stages with eight threads, repair-top-10 and repair-top-11 in second checkouts,
+  whose stage folders were copied into the build folder, where make found every stage current.

@@ -49,8 +49,13 @@ slave's view of the core reset is the synchronizer `nlec_sync_bypass`, and the t
 `scan_en`'s partition hold budgets in `shift` with delay cells. Flat timing across the hierarchy on repair-1h and
 repair-top-11 meets every path in both modes at both corners on both view sets, with every partition port within
 its budget: setup +0.265 ns at slow, hold +0.064 ns at fast (+0.090 ns and +0.043 ns on the kit's views).
-Release 1.3 is not cut: that needs `make signoff` from a clean checkout with SIGNOFF PASS at both levels and every
-own check passing, then `signoff run --release` on both. The figures in the sections below are release 1.2's.
+`make signoff` from a clean checkout of 78233e3 (run clean-1) rebuilt both levels bit-identical to repair-1h and
+repair-top-11. Its partition LVS failed because that run had HOME unset, under which magic crashes (the Makefile
+now sets HOME), its top `record` failed against the figures of that commit, and `check-bus-table` failed on one
+stated length, which now follows the top's placement. Run again on those databases at a280bfb, both levels give
+SIGNOFF PASS and every own check passes. Release 1.3 is not cut: that needs one whole `make signoff` from a clean
+checkout that passes, then the hand-off views and `signoff run --release` on both levels, none of which has run
+yet. The figures in the sections below are release 1.2's.
 
 ## Release 1.2
 
