@@ -33,4 +33,5 @@ include flow/pictures.mk
 include flow/flat.mk
 include flow/handoff.mk
 include flow/tm2.mk
+include flow/antenna.mk
 include flow/signoff.mk

@@ -96,9 +96,9 @@ Check
    * - length
      - the placed length is within 25% or 0.2 mm of the stated one
 
-The antenna diodes that global routing puts beside the partition pins and their loads are not part of a bus. The
-wires are read from the database with its own wire decoder, segment by segment. On a placed top the two routing
-items are reported as not checked, and they are not counted as passed. The check ends with a line
+The antenna diodes beside the partitions' and score tables' inputs and beside the partitions' loads are not part
+of a bus. The wires are read from the database with its own wire decoder, segment by segment. On a placed top the
+two routing items are reported as not checked, and they are not counted as passed. The check ends with a line
 ``N passed, M failed, K not checked`` and exits non-zero on any miss.
 
 ``make test-check-bus-table`` runs the check on ``tests/cases/bus_wrong_width.csv``, a copy of the table with

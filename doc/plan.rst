@@ -249,6 +249,12 @@ Top:
   are blocked over the whole outline.
 - The top routes signals on Metal2 to TopMetal1 outside the partition outlines. TopMetal2 carries power only, and
   its lines wider than 5 um keep 5 um apart where they run side by side for over 50 um (TM2.bR).
+- Neither the partition's abstract nor the flow's antenna check sees the metal and gates inside a partition or a
+  score table, so a top net across a block's edge is protected by a diode of its own: one beside each input pin
+  of a partition or a table, just outside the halo, and one beside each gate that a partition output drives,
+  placed before global routing and again after the routed repair's edits. Each level's GDS is judged against
+  the kit's antenna rule with the metal inside the blocks counted (``make check-antenna-top``,
+  ``make check-antenna-port``).
 
 Spare cells
 -----------

@@ -240,7 +240,7 @@ proc walk {net exclude direction stop_boxes {answer ""}} {
             set pin [[$other getMTerm] getName]
             # Scan stitching is not part of a bus.
             if {$direction eq "forward" && $pin in {SCD SCE}} continue
-            # The diodes that global routing puts beside every partition pin and its loads pass nothing on.
+            # The diodes beside the partitions' and tables' inputs and the partitions' loads pass nothing on.
             if {[master_name $inst] eq $::antenna_cell} continue
             # A constant bit (cfg_addr[11], for example) is driven by a tie cell of its own, not over the bus, so
             # the walk ends there and the result names the cell.

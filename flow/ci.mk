@@ -1,7 +1,7 @@
 # LANDING CHECKS
 # Each step is a target of its own, so that .ci/run can count them. Every signoff run gets its own folder.
 CI := build/ci
-CI_STEPS := ci-model ci-function-top ci-function-port ci-port ci-early-port ci-top ci-early-top
+CI_STEPS := ci-model ci-function-top ci-function-port ci-port ci-early-port ci-top ci-early-top ci-antenna
 
 .PHONY: ci $(CI_STEPS)
 ci: $(CI_STEPS)
@@ -36,3 +36,7 @@ ci-top: port-abstract
 
 ci-early-top: ci-top
 	signoff run signoff/nlec_top.toml --early $(TOP)/5_place.odb --out $(CI)/top-early
+
+# The antenna rule on the GDS (flow/antenna.mk) on its test layouts: it must fail the gate on a long wire.
+ci-antenna:
+	$(MAKE) test-check-antenna

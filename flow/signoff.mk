@@ -7,7 +7,8 @@ SIGNOFF_SUMMARY := $(SIGNOFF_DIR)/summary.txt
 SIGNOFF_CHECKS := check-port check-top-final check-scan-port check-scan-top check-xreset check-gates-top check-tm2 \
                   check-bus-table check-reset-crossing flat-timing test-check-port test-check-top test-check-scan \
                   test-check-xreset test-check-gates test-check-tm2 test-check-bus-table test-check-top-final \
-                  test-check-reset-crossing test-flat-timing test-check-eco-top
+                  test-check-reset-crossing test-flat-timing test-check-eco-top check-antenna-port check-antenna-top \
+                  test-check-antenna
 
 .PHONY: signoff signoff-port signoff-top signoff-port-build signoff-top-build signoff-checks
 

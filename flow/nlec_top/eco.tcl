@@ -209,6 +209,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         -skip_buffer_removal
     repair_timing -hold -hold_margin $hold_margin
     hold_port_budgets eco${round}_
+    # The repairs above put new gates on partition output nets and new nets on partition inputs. Each gets its diode
+    # here (settings, "Edge diodes").
+    puts "eco round $round: [edge_diodes edge_diode_eco${round}_] edge diodes added"
     supply_connections
 
     lassign [legalize_changed $old_masters join_regions] changed nets

@@ -8,54 +8,9 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # EDGE DIODES
-# The partition's abstract has no antenna values, so no antenna check sees the top's wires on its pins. A diode
-# goes beside each partition input pin and beside each gate that a partition output drives. A diode that lands in
-# a unit's region joins that unit's group, or legalization would push it out.
-set diode_master [[ord::get_db] findMaster $antenna_cell]
-set margin [ord::microns_to_dbu [expr {$macro_halo + $row_height}]]
-set diodes 0
-
-proc place_diode {net x y} {
-    global block diode_master diodes
-    set diode [odb::dbInst_create $block $diode_master edge_diode_$diodes]
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-    foreach region [$block getRegions] {
-        foreach box [$region getBoundaries] {
-            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-                [lindex [$region getGroups] 0] addInst $diode
-                break
-            }
-        }
-        if {[$diode getGroup] ne "NULL"} break
-    }
-    incr diodes
-}
-
-foreach partition_inst [$block getInsts] {
-    if {[[$partition_inst getMaster] getName] ne $partition} continue
-    set outline [$partition_inst getBBox]
-    foreach iterm [$partition_inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[$iterm isInputSignal]} {
-            set pin [$iterm getBBox]
-            if {[$pin yCenter] - [$outline yMin] < [$outline yMax] - [$pin yCenter]} {
-                set y [expr {[$outline yMin] - $margin}]
-            } else {
-                set y [expr {[$outline yMax] + $margin}]
-            }
-            place_diode $net [$pin xCenter] $y
-        } elseif {[$iterm isOutputSignal]} {
-            foreach load [$net getITerms] {
-                if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
-                lassign [[$load getInst] getLocation] x y
-                place_diode $net $x $y
-            }
-        }
-    }
-}
+# A diode beside each input pin of a partition or a score table and beside each gate that a partition output
+# drives (settings, "Edge diodes").
+set diodes [edge_diodes edge_diode_]
 puts "edge diodes: $diodes"
 supply_connections
 detailed_placement

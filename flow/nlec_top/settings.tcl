@@ -331,3 +331,89 @@ proc align_partition_clocks {tag update} {
             [get_property [get_pins $name/clk] arrival_max_rise] $step]
     }
 }
+
+# EDGE DIODES
+# Neither the partition's abstract nor check_antennas sees the metal inside a partition or a table, so a top net
+# across a block's edge can break the kit's antenna rule in the GDS while check_antennas passes: the wire inside
+# the partition joins its driver only on a higher metal, and a table's own pin wire takes up to 41% of the limit.
+# A diode goes beside each input pin of a partition or a score table, just outside the halo on the pin's side, and
+# beside each gate that a partition output drives, where none stands on that net within edge_diode_reach. The
+# routed repair adds cells on these nets, and insert_buffer moves a diode with the loads that it buffers, so the
+# repair calls this again after its edits. A diode that lands in a unit's region joins that unit's
+# group, or legalization would push it out. Returns the count of diodes placed.
+set edge_diode_reach 12.0
+proc edge_diodes {prefix} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::antenna_cell]
+    set margin [ord::microns_to_dbu [expr {$::macro_halo + $::row_height}]]
+    set reach [ord::microns_to_dbu $::edge_diode_reach]
+    set placed 0
+    # Diodes already on a net, with their locations.
+    set existing {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::antenna_cell} continue
+        set net [[$inst findITerm A] getNet]
+        if {$net ne "NULL"} {
+            dict lappend existing [$net getName] [$inst getLocation]
+        }
+    }
+    set sites {}
+    foreach inst [$block getInsts] {
+        set kind [[$inst getMaster] getName]
+        if {$kind ne $::partition && $kind ne $::score_macro} continue
+        set outline [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$iterm isInputSignal]} {
+                set pin [$iterm getBBox]
+                if {[$pin yCenter] - [$outline yMin] < [$outline yMax] - [$pin yCenter]} {
+                    set y [expr {[$outline yMin] - $margin}]
+                } else {
+                    set y [expr {[$outline yMax] + $margin}]
+                }
+                lappend sites [list $net [$pin xCenter] $y]
+            } elseif {[$iterm isOutputSignal] && $kind eq $::partition} {
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal]} continue
+                    set load_inst [$load getInst]
+                    if {[[$load_inst getMaster] isBlock] || [[$load_inst getMaster] getName] eq $::antenna_cell} continue
+                    lassign [$load_inst getLocation] x y
+                    lappend sites [list $net $x $y]
+                }
+            }
+        }
+    }
+    foreach site $sites {
+        lassign $site net x y
+        set covered 0
+        foreach location [expr {[dict exists $existing [$net getName]] ? [dict get $existing [$net getName]] : {}}] {
+            lassign $location dx dy
+            if {abs($dx - $x) + abs($dy - $y) <= $reach} {
+                set covered 1
+                break
+            }
+        }
+        if {$covered} continue
+        set name $prefix$placed
+        while {[$block findInst $name] ne "NULL"} {
+            set name ${name}_
+        }
+        set diode [odb::dbInst_create $block $master $name]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        foreach region [$block getRegions] {
+            foreach box [$region getBoundaries] {
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    [lindex [$region getGroups] 0] addInst $diode
+                    break
+                }
+            }
+            if {[$diode getGroup] ne "NULL"} break
+        }
+        dict lappend existing [$net getName] [list $x $y]
+        incr placed
+    }
+    return $placed
+}

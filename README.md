@@ -137,6 +137,15 @@ agrees with a fresh session on its database, and a fresh session on sign-off's v
 view sets, with every partition port within its budget (release-4). Release 1.2 has no open item, and
 release 1.3 has none in tb/pending.
 
+The sign-off command does not judge the kit's antenna rule on the GDS at either level: its `antenna` check reads
+check_antennas on the routed wires, which sees neither the metal nor the gates inside a partition, a score table or
+a bank, and its `drc` leaves antennas aside. tb/pending holds a `tool:` row for each level, and the project's own
+check stands in (`make check-antenna-port`, `make check-antenna-top`, both in `make signoff`): the kit's antenna
+deck, run on the level's GDS with a driver or a diode protecting a gate only from the metal that joins it, since
+the deck as the kit gives it counts a driver that only a higher metal joins. A gate's metal ratio over 200 and up
+to 220 stands, as the customer's measurement allows; over 220 it fails, as does any via or diode item.
+`make test-check-antenna` (in `.ci/run`) shows it failing a gate on a long wire without a diode.
+
 The hold budget of `u_port0`'s answer outputs on the kit's views, open in the first cut of release 1.2, took
 three attempts: signoff-4 read -0.027 ns; aligning every partition clock pin to its target or later (release-3)
 read -0.008 ns; the ECO stage now reads the top's share of every partition port and delays a port that is short
@@ -204,7 +213,7 @@ its Python module, Verilator, Icarus Verilog, Python 3, jq, and the IHP SG13G2 k
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the landing checks: model self-test and vectors, bench and mutants at both levels, the partition's flow to global placement, the top's placement, the early sign-off runs, the floorplan checks and the scan enable check |
+| `.ci/run` | the landing checks: model self-test and vectors, bench and mutants at both levels, the partition's flow to global placement, the top's placement, the early sign-off runs, the floorplan checks, the scan enable check and the GDS antenna check on its test layouts |
 | `make port` | the partition from synthesis to placement, with its reports and floorplan check |
 | `make port-final` | the partition through clock tree, routing and fill to `build/nlec_port/6_final.gds`, with its timing on the kit's views in `reports/6_final_kit.txt` |
 | `make checks` | the project's own checks: scan shift through every chain, four-state reset, the top's netlist run, the core reset's crossing with delays (`check-reset-crossing`) and each check's bad input |
@@ -215,6 +224,7 @@ its Python module, Verilator, Icarus Verilog, Python 3, jq, and the IHP SG13G2 k
 | `make signoff` | both levels rebuilt to GDS, `signoff run` on each, and the project's own checks, with a summary in `build/signoff/summary.txt` |
 | `make port-abstract` | the partition's LEF and one Liberty view per corner |
 | `make handoff` | both levels' hand-off views from the final files (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) in `build/handoff`, with a README that marks estimates |
+| `make check-antenna-top` | the kit's antenna rule on the top's GDS, metal and gates inside the partitions and score tables included, with the kit's antenna deck changed so that a driver or a diode protects a gate only from the metal that joins it (`check-antenna-port` for the partition, `test-check-antenna` on its test layouts) |
 | `make check-eco-top` | the ECO stage's figures against a fresh session on its database, and a fresh session on sign-off's views against the top's sign-off |
 | `make port-budget-table RUN=NAME` | the integration notes' port budget table from the flat timing reports of a run |
 | `eco/match.py --base NETLIST --patched NETLIST NET...` | the base nets with the functions of nets of a patched netlist |
