@@ -611,6 +611,36 @@ the banks. The records beside this file give cause and fix.
      - 0
      - 0
      - 
+   * - antenna-port-1
+     - nlec_port
+     - ca5a624 (flow unchanged at e79a007), empty build folder
+     - final; sign-off +0.159, hold +0.064, as repair-1h; strict antenna check 0 gates
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 582,450 (sign-off)
+   * - antenna-base-1
+     - nlec_top
+     - ca5a624's global route stage on antenna-top-1's clock tree
+     - global route, 660 edge diodes
+     - +0.037
+     - 0
+     - +0.045
+     - 0
+     - 
+     - 
+   * - antenna-top-1
+     - nlec_top
+     - e79a007's flow on antenna-port-1's views
+     - detailed route, 0 router markers (global route: 1,669 edge diodes); routed repair not finished at landing
+     - +0.021 (global route)
+     - 0
+     - +0.046 (global route)
+     - 0
+     - 
+     - 
 
 Records, by title:
 
@@ -650,3 +680,5 @@ Records, by title:
 - "Three repairs and the new run of both levels (repair-1)": the three faults with their failing and passing tests,
   the partition's runs to close setup and its sign-off, the top's runs from a global route that did not
   converge to its sign-off (repair-top-1 to repair-top-11), and ``make signoff`` from a clean checkout (clean-1).
+  Its section "Antenna diodes at the block edges (antenna-1)" gives the antenna fault across the blocks' edges,
+  the edge diodes and the GDS check.

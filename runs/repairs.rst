@@ -363,6 +363,32 @@ four-state reset check, the gate-level latency run, the TopMetal2 spacing check,
 top's final netlist, flat timing, and each check's bad input, the ECO comparison's test included. The ECO
 comparison itself (``check-eco-top``) ran after the failed ``record`` run of 78233e3 and passed on its slack.
 
+Antenna diodes at the block edges (antenna-1)
+---------------------------------------------
+
+repair-top-11's GDS, measured with the metal and gates inside the partitions counted and a driver or a diode
+protecting a gate only from the metal that joins it, has one net over the kit's antenna limit: the input of the
+routed repair's delay cell ``u_port0_cfg_ackhold_eco1_17460`` on ``port_cfg_ack[0]``, 303 on Metal4 against 200.
+The routed repair's port hold step buffers every input on a partition output's net, the edge diode among them, so
+the new cell's input kept no diode beside it. Sign-off's antenna check reads check_antennas, which sees no metal
+inside a macro, and passed.
+
+The edge diodes are now one procedure of the top's flow: a diode beside each input of a partition or a score
+table, just outside the halo, and beside each gate that a partition output drives, where none stands within
+12 um on the net. Global routing places them (1,669, of which the tables' inputs are new) and the routed repair
+calls it again after its edits. ``make check-antenna-port`` and ``make check-antenna-top`` run the kit's antenna
+deck with that counting on each GDS; ``make test-check-antenna`` fails a gate on a 200 um Metal1 wire (ratio 307),
+passes it with a diode and lets a ratio of 210 stand.
+
+- antenna-port-1: the partition rebuilt into an empty build folder; sign-off gave the figures of repair-1h
+  (SIGNOFF PASS, 30 checks, record 17 of 17) and ``check-antenna-port`` reported no gate on its GDS (8 minutes,
+  four threads).
+- antenna-base-1 and antenna-top-1: on the same clock tree, global routing with the previous flow's 660 diodes
+  read +0.037 ns at slow, with 1,669 diodes +0.021 ns; both without overflow. antenna-top-1 routed with no router
+  marker after two antenna rounds. Its routed repair, final stage, ``check-antenna-top`` and sign-off had not
+  finished when this record was written, so no top of the current flow is judged yet.
+- ``.ci/run`` from a clean clone with an empty HOME at e79a007: 8 of 8 steps passed (``ci-antenna`` is new).
+
 What was run
 ------------
 

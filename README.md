@@ -19,6 +19,9 @@ Release 1.3 is one new run of both levels at the clock, outline, die, latency an
 - spare cells in the base layers of both levels (design plan, section "Spare cells"; record "Spare cells in the
   base layers"),
 - STATUS bit 2, SATURATED (interface specification, section "Partition registers"),
+- a diode beside each input of a partition or a score table and beside each gate that a partition output drives,
+  placed again after the routed repair's edits, and the kit's antenna rule judged on each level's GDS with the
+  metal inside the blocks counted (`make check-antenna-top`, `make check-antenna-port`),
 - three repairs of the design as released:
 
 | fault | repair | test that fails before it and passes after it |
@@ -55,7 +58,13 @@ now sets HOME), its top `record` failed against the figures of that commit, and 
 stated length, which now follows the top's placement. Run again on those databases at a280bfb, both levels give
 SIGNOFF PASS and every own check passes. Release 1.3 is not cut: that needs one whole `make signoff` from a clean
 checkout that passes, then the hand-off views and `signoff run --release` on both levels, none of which has run
-yet. The figures in the sections below are release 1.2's.
+yet. The partition, rebuilt into an empty build folder with the flow of ca5a624, which e79a007 leaves unchanged
+(run antenna-port-1), gave the same sign-off
+figures as repair-1h (SIGNOFF PASS, 30 checks) and `check-antenna-port` reports no gate on its GDS. The top with
+e79a007's flow (run antenna-top-1) placed 1,669 edge diodes at global route (660 with the previous flow on the same clock
+tree), which read +0.021 ns of setup at slow against +0.037 ns, with no overflow, and routed with no router
+marker; its routed repair, final stage, `check-antenna-top` and sign-off had not finished when this was written.
+The figures in the sections below are release 1.2's.
 
 ## Release 1.2
 
@@ -129,7 +138,11 @@ These are release 1.2's figures. All come from run release-4 unless the run colu
 
 The design as it now stands, with STATUS bit 2 and the three repairs, is signed off by the sign-off command at
 the partition (repair-1h) and at the top (repair-top-11), and flat timing closes on both (section "Release 1.3,
-in work"). Release 1.2 is signed off by the sign-off command at
+in work"). repair-top-11's GDS breaks the kit's antenna rule on one net once the metal inside the partitions
+counts: the input of the routed repair's delay cell on `port_cfg_ack[0]` has a metal ratio of 303 on Metal4
+against 200 in a measurement of that GDS with the strict deck (not run again here, since no copy of that GDS is
+left). The top's flow now places the diodes that close it (design plan, section "Floorplan"), but no top
+has been built to GDS and judged with that flow yet, so the top of the current flow is not signed off. Release 1.2 is signed off by the sign-off command at
 both levels at every target (release-4), with setup of at least +0.150 ns at slow in sign-off and of at least 0 on
 the kit's views. The ECO stage's own slack
 agrees with a fresh session on its database, and a fresh session on sign-off's views agrees with sign-off
