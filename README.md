@@ -170,6 +170,10 @@ closed it.
 
 Weaknesses found and left open:
 
+- The routed repair's call of the edge diode step added 685 diodes in antenna-top-1, far more than its new cells
+  need: legalization moves many of global route's diodes, crowded at the tables' pin edges, more than the 12 um
+  reach from their sites, so those nets get a second diode (area and input load, not a fault).
+
 - The ECO stage estimates a port's top share from the partition's abstract. On release-3's top the estimate was
   on the safe side for outputs, and 0.012 ns above flat timing for `u_port1`'s `scan_in[1]`, an input, so the
   stage's 0.05 ns margin leaves +0.025 ns there in flat timing on the kit's views (release-4).
