@@ -255,6 +255,16 @@ Top:
   placed before global routing and again after the routed repair's edits. Each level's GDS is judged against
   the kit's antenna rule with the metal inside the blocks counted (``make check-antenna-top``,
   ``make check-antenna-port``).
+- Where the rows beside a gate are full, as along a score table's pin edge, legalization puts the repair's diodes
+  some 20 um from the gate (run antenna-top-2), and the router may join them to its wire only across a higher
+  metal, so more diodes change nothing. A gate that check_antennas still finds over a limit after the routed
+  repair's diode rounds takes the smallest larger cell of its kind whose gate area brings its ratio 10% under the
+  limit, and only the nets on that cell are routed again (the top's stage ``6_5_fix``).
+- The kit's layout extraction grows each via cut by 110 nm on every side to join a via array's cuts into one
+  contact, so it also joins two nets' cuts at the minimum cut spacing of 220 nm, and sign-off's LVS then reads a
+  short where the layout keeps every rule: in antenna-top-2 the router put the vias on two inputs of one
+  ``sg13g2_nor3_1`` 220 nm apart. The same stage lists every such pair on the routed top (the power grid's arrays
+  included) and gives the cell that holds both pins the next larger cell of its kind, whose pins stand apart.
 
 Spare cells
 -----------

@@ -1,7 +1,7 @@
 # LANDING CHECKS
 # Each step is a target of its own, so that .ci/run can count them. Every signoff run gets its own folder.
 CI := build/ci
-CI_STEPS := ci-model ci-function-top ci-function-port ci-port ci-early-port ci-top ci-early-top ci-antenna
+CI_STEPS := ci-model ci-function-top ci-function-port ci-port ci-early-port ci-top ci-early-top ci-antenna ci-close-cuts
 
 .PHONY: ci $(CI_STEPS)
 ci: $(CI_STEPS)
@@ -40,3 +40,7 @@ ci-early-top: ci-top
 # The antenna rule on the GDS (flow/antenna.mk) on its test layouts: it must fail the gate on a long wire.
 ci-antenna:
 	$(MAKE) test-check-antenna
+
+# The fix stage's list of via cut pairs that the kit's extraction joins, on its test layouts.
+ci-close-cuts:
+	$(MAKE) test-close-cuts

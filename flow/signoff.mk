@@ -8,7 +8,7 @@ SIGNOFF_CHECKS := check-port check-top-final check-scan-port check-scan-top chec
                   check-bus-table check-reset-crossing flat-timing test-check-port test-check-top test-check-scan \
                   test-check-xreset test-check-gates test-check-tm2 test-check-bus-table test-check-top-final \
                   test-check-reset-crossing test-flat-timing test-check-eco-top check-antenna-port check-antenna-top \
-                  test-check-antenna
+                  test-check-antenna test-close-cuts
 
 .PHONY: signoff signoff-port signoff-top signoff-port-build signoff-top-build signoff-checks
 

@@ -19,7 +19,7 @@ TOP_ENV = env PORT_ABSTRACT=$(TOP_ABSTRACT)
 
 .PHONY: top top-synth top-floorplan top-scan top-pdn top-place top-cts top-route top-final top-report \
         top-report-final check-top check-top-final test-check-top test-check-top-final check-eco-top \
-        test-check-eco-top clean-top
+        test-check-eco-top test-close-cuts clean-top
 
 top: $(TOP)/5_place.odb top-report check-top
 top-synth: $(TOP)/1_synth.v
@@ -98,11 +98,19 @@ $(TOP)/6_4_eco.stamp: $(TOP)/6_3_drt.stamp FORCE
 $(TOP)/6_4_eco.odb: $(TOP)/6_4_eco.stamp | $(TOP)/6_3_drt.odb
 	$(call top_run,6_4_eco,$(top_route_openroad) $(TOP_FLOW)/eco.tcl)
 
+# The antenna faults that the routed repair leaves, and pairs of via cuts that the kit's extraction joins, are
+# mended by larger cells of the same kind, and only the nets on the changed cells are routed again.
+$(TOP)/6_5_fix.stamp: $(TOP)/6_4_eco.stamp FORCE
+	$(call stamp,$< $(TOP_COMMON) $(TOP_SDC) flow/route_eco.tcl $(TOP_FLOW)/fix.tcl $(TOP_FLOW)/close_cuts.py,$(TOP_SETTINGS) \
+	    'ROUTE_THREADS=$(ROUTE_THREADS)')
+$(TOP)/6_5_fix.odb: $(TOP)/6_5_fix.stamp | $(TOP)/6_4_eco.odb
+	$(call top_run,6_5_fix,$(top_route_openroad) $(TOP_FLOW)/fix.tcl)
+
 # The database, DEF and netlist come from OpenROAD. The GDS comes from KLayout, with the partition's GDS merged
 # into its four instances.
-$(TOP)/6_final.stamp: $(TOP)/6_4_eco.stamp FORCE
+$(TOP)/6_final.stamp: $(TOP)/6_5_fix.stamp FORCE
 	$(call stamp,$< $(TOP_COMMON) $(TOP_SDC) $(TOP_FLOW)/final.tcl flow/kit_timing.tcl,$(TOP_SETTINGS))
-$(TOP)/6_final.odb: $(TOP)/6_final.stamp | $(TOP)/6_4_eco.odb
+$(TOP)/6_final.odb: $(TOP)/6_final.stamp | $(TOP)/6_5_fix.odb
 	$(call top_run,6_final,$(top_openroad) $(TOP_FLOW)/final.tcl)
 
 $(TOP)/6_gds.stamp: $(TOP)/6_final.stamp FORCE
@@ -114,7 +122,7 @@ $(TOP)/6_final.gds: $(TOP)/6_gds.stamp $(TOP)/6_final.odb
 # REPORTS
 top-report-final: $(TOP)/6_final.odb
 	@cat $(TOP)/reports/6_1_cts.txt $(TOP)/reports/6_2_grt.txt $(TOP)/reports/6_3_drt.txt $(TOP)/reports/6_4_eco.txt \
-	    $(TOP)/reports/6_final.txt
+	    $(TOP)/reports/6_5_fix.txt $(TOP)/reports/6_final.txt
 	@cat $(TOP)/logs/*.seconds > $(TOP)/reports/runtime.txt
 
 top-report: $(TOP)/5_place.odb
@@ -225,6 +233,22 @@ test-check-eco-top: $(TOP)/6_4_eco.odb
 	@grep -h "^MISS" $(TOP)/tests/check_bad_eco.log
 	@grep -q "^MISS  setup_wns_slow_ns" $(TOP)/tests/check_bad_eco.log
 	@echo "eco_compare fails on the altered stage report, as it must"
+
+# JOINED VIA CUTS
+# The fix stage's list of via cut pairs that the kit's extraction joins must hold two nets' cuts 220 nm apart and a
+# signal cut 220 nm from a power via array, and nothing once those stand 290 nm apart, nor the array's own cuts. A
+# missing DEF must not pass.
+CLOSE_CUTS_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+test-close-cuts:
+	@joined=$$($(PYTHON_EXE) $(TOP_FLOW)/close_cuts.py tests/cases/close_cuts/joined.def $(CLOSE_CUTS_LEF)) || exit 1; \
+	echo "$$joined"; \
+	test "$$(echo "$$joined" | awk '{ print $$6, $$7 }' | sort | paste -sd ';')" = "VDD c;a b" || { \
+	    echo "close_cuts.py: joined.def must give the pairs a-b and VDD-c"; exit 1; }; \
+	apart=$$($(PYTHON_EXE) $(TOP_FLOW)/close_cuts.py tests/cases/close_cuts/apart.def $(CLOSE_CUTS_LEF)) || exit 1; \
+	test -z "$$apart" || { echo "close_cuts.py: apart.def must give no pair, gave: $$apart"; exit 1; }; \
+	if $(PYTHON_EXE) $(TOP_FLOW)/close_cuts.py tests/cases/close_cuts/missing.def $(CLOSE_CUTS_LEF) 2>/dev/null; then \
+	    echo "close_cuts.py passed a missing DEF"; exit 1; fi; \
+	echo "close_cuts.py lists the joined pairs, none at 290 nm, and fails on a missing DEF, as it must"
 
 clean-top:
 	rm -rf $(TOP)/*.stamp $(TOP)/*.odb $(TOP)/*.sdc $(TOP)/*.v $(TOP)/*.def $(TOP)/*.gds $(TOP)/*.spef $(TOP)/logs \

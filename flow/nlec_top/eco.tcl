@@ -14,8 +14,10 @@ set block [ord::get_db_block]
 # PARASITICS
 # Repair starts from the routed wires. The resizer estimates only the nets that it changes. Extraction drops the
 # router's patches, so the database is written before each extraction, and the stage's database is the last
-# one written.
-write_db $build_dir/6_4_eco.odb
+# one written. It is written under a working name and takes the stage's name only at the stage's end, so that a
+# stage that was stopped leaves no database that make takes as built.
+set work_db $build_dir/6_4_eco.work.odb
+write_db $work_db
 extract_corners $build_dir/6_4_eco_before
 
 # CONSTRAINTS
@@ -218,7 +220,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     puts "eco round $round: $changed cells changed, $nets nets routed again"
     global_route -end_incremental -congestion_report_file $report_dir/6_4_eco_congestion.rpt
     route_again 6_4_eco
-    write_db $build_dir/6_4_eco.odb
+    write_db $work_db
 
     extract_corners $build_dir/6_4_eco_round
     puts "eco round $round, routed:\n[corner_slack {slow fast}]"
@@ -232,7 +234,7 @@ while {$round > 1 && [check_antennas] && $antenna_round < $antenna_iterations} {
     legalize_diodes
     supply_connections
     detailed_route -output_drc $report_dir/6_4_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-    write_db $build_dir/6_4_eco.odb
+    write_db $work_db
     incr antenna_round
 }
 check_antennas -report_file $report_dir/6_4_eco_antennas.txt
@@ -264,3 +266,4 @@ close $summary
 puts [exec cat $report_dir/6_4_eco.txt]
 
 write_sdc $build_dir/6_4_eco.sdc
+file rename -force $work_db $build_dir/6_4_eco.odb

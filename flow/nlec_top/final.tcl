@@ -3,7 +3,7 @@ source flow/nlec_top/settings.tcl
 pin_threads
 
 set ::clock_tree_built 1
-load_top_stage $build_dir/6_4_eco.odb $flow_sdc {slow fast}
+load_top_stage $build_dir/6_5_fix.odb $flow_sdc {slow fast}
 set block [ord::get_db_block]
 
 # FILL AND FINAL VIEWS

@@ -230,18 +230,19 @@ its Python module, Verilator, Icarus Verilog, Python 3, jq, and the IHP SG13G2 k
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the landing checks: model self-test and vectors, bench and mutants at both levels, the partition's flow to global placement, the top's placement, the early sign-off runs, the floorplan checks, the scan enable check and the GDS antenna check on its test layouts |
+| `.ci/run` | the landing checks: model self-test and vectors, bench and mutants at both levels, the partition's flow to global placement, the top's placement, the early sign-off runs, the floorplan checks, the scan enable check, the GDS antenna check on its test layouts and the list of via cuts that the kit's extraction joins on its test layouts |
 | `make port` | the partition from synthesis to placement, with its reports and floorplan check |
 | `make port-final` | the partition through clock tree, routing and fill to `build/nlec_port/6_final.gds`, with its timing on the kit's views in `reports/6_final_kit.txt` |
 | `make checks` | the project's own checks: scan shift through every chain, four-state reset, the top's netlist run, the core reset's crossing with delays (`check-reset-crossing`) and each check's bad input |
 | `make pictures` | the layout pictures in runs/images |
 | `signoff run signoff/nlec_port.toml` | the partition's sign-off (`nlec_top.toml` for the top) |
 | `make top` | the top from synthesis to placement, on the partition's abstract |
-| `make top-final` | the top through clock tree, routing, the routed repair and fill to `build/nlec_top/6_final.gds`, with its timing on the kit's views in `reports/6_final_kit.txt` |
+| `make top-final` | the top through clock tree, routing, the routed repair, the last fixes (antenna gates and via cuts that the kit's extraction joins, `reports/6_5_fix.txt`) and fill to `build/nlec_top/6_final.gds`, with its timing on the kit's views in `reports/6_final_kit.txt` |
 | `make signoff` | both levels rebuilt to GDS, `signoff run` on each, and the project's own checks, with a summary in `build/signoff/summary.txt` |
 | `make port-abstract` | the partition's LEF and one Liberty view per corner |
 | `make handoff` | both levels' hand-off views from the final files (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) in `build/handoff`, with a README that marks estimates |
 | `make check-antenna-top` | the kit's antenna rule on the top's GDS, metal and gates inside the partitions and score tables included, with the kit's antenna deck changed so that a driver or a diode protects a gate only from the metal that joins it (`check-antenna-port` for the partition, `test-check-antenna` on its test layouts) |
+| `make test-close-cuts` | the fix stage's list of via cut pairs that the kit's extraction joins, on its test layouts: two nets' cuts 220 nm apart and a signal cut beside a power array must be listed, the same 290 nm apart must not, and a missing DEF must fail |
 | `make check-eco-top` | the ECO stage's figures against a fresh session on its database, and a fresh session on sign-off's views against the top's sign-off |
 | `make port-budget-table RUN=NAME` | the integration notes' port budget table from the flat timing reports of a run |
 | `eco/match.py --base NETLIST --patched NETLIST NET...` | the base nets with the functions of nets of a patched netlist |
