@@ -256,7 +256,7 @@ Top:
   the kit's antenna rule with the metal inside the blocks counted (``make check-antenna-top``,
   ``make check-antenna-port``).
 - Where the rows beside a gate are full, as along a score table's pin edge, legalization puts the repair's diodes
-  some 20 um from the gate (run antenna-top-2), and the router may join them to its wire only across a higher
+  21 to 28 um from the gate (run antenna-top-2), and the router may join them to its wire only across a higher
   metal, so more diodes change nothing. A gate that check_antennas still finds over a limit after the routed
   repair's diode rounds takes the smallest larger cell of its kind whose gate area brings its ratio 10% under the
   limit, and only the nets on that cell are routed again (the top's stage ``6_5_fix``).

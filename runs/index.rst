@@ -641,6 +641,26 @@ the banks. The records beside this file give cause and fix.
      - 0
      - 
      - 
+   * - antenna-top-2
+     - nlec_top
+     - 97b05fc's routed repair on antenna-top-1's detailed route, without the fix stage
+     - GDS; sign-off FAIL (antenna: 1 gate, lvs: 1 short, record: cell area); strict antenna check 1 gate at 246
+     - +0.387 (sign-off)
+     - 0
+     - +0.067 (sign-off)
+     - 0
+     - 0
+     - 389,210 (sign-off)
+   * - antenna-top-3
+     - nlec_top
+     - 97b05fc, the fix stage on antenna-top-2's routed repair
+     - final; SIGNOFF PASS; strict antenna check 0 gates; flat timing passes
+     - +0.389 (sign-off)
+     - 0
+     - +0.067 (sign-off)
+     - 0
+     - 0
+     - 389,227 (sign-off)
 
 Records, by title:
 
@@ -681,4 +701,4 @@ Records, by title:
   the partition's runs to close setup and its sign-off, the top's runs from a global route that did not
   converge to its sign-off (repair-top-1 to repair-top-11), and ``make signoff`` from a clean checkout (clean-1).
   Its section "Antenna diodes at the block edges (antenna-1)" gives the antenna fault across the blocks' edges,
-  the edge diodes and the GDS check.
+  the edge diodes, the GDS check, and the last-fix stage that mends an antenna gate and joined via cuts.

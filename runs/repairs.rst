@@ -389,6 +389,29 @@ passes it with a diode and lets a ratio of 210 stand.
   finished when this record was written, so no top of the current flow is judged yet.
 - ``.ci/run`` from a clean clone with an empty HOME at e79a007: 8 of 8 steps passed (``ci-antenna`` is new).
 
+The routed repair then ran again from antenna-top-1's detailed route (antenna-top-2): +0.043 ns of setup at slow
+and +0.025 ns of hold at fast before repair, +0.127 ns and +0.057 ns after, no router marker, and five antenna
+rounds that left one gate over the limit: ``u_scorer/wire4472/A``, a repeater at the end of a 377 um Metal3 wire
+from ``u_table1.read_enable_reg``, ratio 246 against 200. The rows beside it, along ``u_table0``'s pin edge, are
+full of repeaters and tie cells, so legalization put each round's diode 21 to 28 um away, and the router joined
+those five diodes to the wire only across Metal4. ``check-antenna-top`` on its GDS found that gate (246 on Metal3)
+and no other, so the edge diodes hold at every block edge. Its sign-off (SIGNOFF FAIL) failed ``antenna`` on that
+gate, ``record`` on the cell area (389,210 um2 against 379,770 um2, the diodes), and ``lvs`` on a short between
+``u_scorer/_07469_`` and ``_07473_``: the router put the vias on inputs B and C of ``u_scorer/_15133_``
+(``sg13g2_nor3_1``) 220 nm apart, the cut spacing minimum, and the kit's extraction grows each cut by 110 nm to
+join a via array into one contact, so it joined them. A connectivity trace of that GDS's metal and via layers with
+KLayout found the two nets apart, and the fix stage below listed no other such pair on antenna-top-2's routed
+repair.
+
+The stage ``6_5_fix`` (97b05fc) mends both after the routed repair: the gate takes ``sg13g2_buf_8`` (gate area
+0.7254 um2 against 0.3146 um2), the cell ``sg13g2_nor3_2``, whose inputs B and C stand more than 1 um apart; only
+their six nets were routed again, with no router marker and no antenna round, and no antenna pin or joined pair was
+left (antenna-top-3). Its sign-off, run with ``--record`` for the cell area and then again without it: SIGNOFF
+PASS, 31 checks, ``record`` 18 of 18. ``check-antenna-top`` reports no gate on its GDS (17 minutes at four
+threads). Flat timing across the hierarchy on repair-1h and antenna-top-3 meets every path with every partition
+port within its budget. Every own check of ``make signoff`` and each check's bad-input test passed on these
+databases, and so did ``check-eco-top``.
+
 What was run
 ------------
 

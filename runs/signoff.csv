@@ -17,16 +17,16 @@ nlec_port,wire_length_um,1.82689e+06
 nlec_top,bench_latency_cycles,30
 nlec_top,bench_latency_spread_cycles,0
 nlec_top,bench_replica_interval_cycles,16
-nlec_top,cell_area_um2,379770
+nlec_top,cell_area_um2,389227
 nlec_top,core_area_um2,8.85844e+06
 nlec_top,die_area_um2,8.98858e+06
 nlec_top,excepted_endpoints,4382
 nlec_top,exceptions,11
-nlec_top,hold_slack_ns,0.072169
+nlec_top,hold_slack_ns,0.067241
 nlec_top,max_delays_ns,77.5
 nlec_top,period_ns,7.5
-nlec_top,power_mw,156.618
-nlec_top,setup_slack_ns,0.348269
+nlec_top,power_mw,156.663
+nlec_top,setup_slack_ns,0.389148
 nlec_top,synth_cells,15884
 nlec_top,timed_endpoints,12716
-nlec_top,wire_length_um,2.32759e+06
+nlec_top,wire_length_um,2.34361e+06

@@ -9,7 +9,7 @@ scorer promotes strong terms from the pool of 665. The design is four copies of 
 
 ![routed top](runs/images/nlec_top.png)
 
-The routed top of run repair-top-11: the four partitions, the strip with the score tables at its east end facing the
+The routed top of run antenna-top-3: the four partitions, the strip with the score tables at its east end facing the
 channel between their rows, and the east column with the AHB slave and the fuse keep-out at its south end.
 
 ## Release 1.3, in work
@@ -22,6 +22,9 @@ Release 1.3 is one new run of both levels at the clock, outline, die, latency an
 - a diode beside each input of a partition or a score table and beside each gate that a partition output drives,
   placed again after the routed repair's edits, and the kit's antenna rule judged on each level's GDS with the
   metal inside the blocks counted (`make check-antenna-top`, `make check-antenna-port`),
+- a last stage on the routed top (`6_5_fix`) that gives a larger cell of its kind to a gate still over the antenna
+  limit and to a cell whose two pins' via cuts the kit's layout extraction joins (design plan, section
+  "Floorplan"),
 - three repairs of the design as released:
 
 | fault | repair | test that fails before it and passes after it |
@@ -41,7 +44,7 @@ partition took eight runs. Its state:
 | level | result | run |
 |---|---|---|
 | `nlec_port`, frozen outline | SIGNOFF PASS (30 checks, run again after the slave's RTL change, which its bench also reads; `record` renewed with `--record`, since the timed endpoints rose by a fifth with `scan_en` timed in `shift`): setup +0.159 ns at slow, hold +0.064 ns, 582,450 um2 of cells, 32.69 mW (2.8% over release 1.2); on the kit's views setup +0.097 ns and hold +0.043 ns at fast | repair-1h |
-| `nlec_top` | SIGNOFF PASS (31 checks; runs/signoff.csv holds this run's figures, since the timed endpoints rose by a fifth with `scan_en` timed in `shift`): setup +0.348 ns at slow, hold +0.072 ns at fast, port skew 0.277 ns at slow against 0.5, 379,770 um2 of cells (+3.5% over release 1.2), 156.62 mW (+4.3%); on the kit's views setup +0.090 ns and hold +0.055 ns at fast | repair-top-11 |
+| `nlec_top` | SIGNOFF PASS (31 checks; `record` renewed with `--record` in the run before, since the cell area rose by 2.5% with the edge diodes): setup +0.389 ns at slow, hold +0.067 ns at fast, port skew 0.262 ns at slow against 0.5, 389,227 um2 of cells (+6.1% over release 1.2), 156.66 mW (+4.3%); on the kit's views setup +0.130 ns and hold +0.057 ns at fast; `check-antenna-top` reports no gate on its GDS | antenna-top-3 |
 
 The partition closed with two steps of its flow: the tree stage takes out the tree builder's surplus delay
 buffers ahead of a clock gate whose registers are clocked late, which had delayed the port enable register that
@@ -50,20 +53,22 @@ sign-off's scaling. The top routed once the partition kept its frozen outline. I
 against their slew, and no spare flop heads a scan chain, since a chain's first flop is a port register. The
 slave's view of the core reset is the synchronizer `nlec_sync_bypass`, and the top's routed repair holds
 `scan_en`'s partition hold budgets in `shift` with delay cells. Flat timing across the hierarchy on repair-1h and
-repair-top-11 meets every path in both modes at both corners on both view sets, with every partition port within
-its budget: setup +0.265 ns at slow, hold +0.064 ns at fast (+0.090 ns and +0.043 ns on the kit's views).
+antenna-top-3 meets every path in both modes at both corners on both view sets, with every partition port within
+its budget: setup +0.265 ns at slow, hold +0.064 ns at fast (+0.120 ns and +0.043 ns on the kit's views).
 `make signoff` from a clean checkout of 78233e3 (run clean-1) rebuilt both levels bit-identical to repair-1h and
 repair-top-11. Its partition LVS failed because that run had HOME unset, under which magic crashes (the Makefile
 now sets HOME), its top `record` failed against the figures of that commit, and `check-bus-table` failed on one
 stated length, which now follows the top's placement. Run again on those databases at a280bfb, both levels give
 SIGNOFF PASS and every own check passes. Release 1.3 is not cut: that needs one whole `make signoff` from a clean
 checkout that passes, then the hand-off views and `signoff run --release` on both levels, none of which has run
-yet. The partition, rebuilt into an empty build folder with the flow of ca5a624, which e79a007 leaves unchanged
-(run antenna-port-1), gave the same sign-off
-figures as repair-1h (SIGNOFF PASS, 30 checks) and `check-antenna-port` reports no gate on its GDS. The top with
-e79a007's flow (run antenna-top-1) placed 1,669 edge diodes at global route (660 with the previous flow on the same clock
-tree), which read +0.021 ns of setup at slow against +0.037 ns, with no overflow, and routed with no router
-marker; its routed repair, final stage, `check-antenna-top` and sign-off had not finished when this was written.
+yet. The partition, rebuilt into an empty build folder with the flow of ca5a624, which the later commits leave
+unchanged (run antenna-port-1), gave the same sign-off figures as repair-1h (SIGNOFF PASS, 30 checks) and
+`check-antenna-port` reports no gate on its GDS. The top of the current flow on that partition (antenna-top-3,
+built at 97b05fc from antenna-top-1's detailed route) places 1,669 edge diodes at global route and 685 more in its
+routed repair, and its last stage mended the two faults that antenna-top-2, the same top without that stage, had
+left (record "Antenna diodes at the block edges (antenna-1)"). Its own checks on the final databases pass: the
+floorplan and scan enable checks, `check-scan-top`, `check-xreset`, `check-gates-top`, `check-bus-table`,
+`check-reset-crossing`, `check-eco-top`, each check's bad-input test, and flat timing above.
 The figures in the sections below are release 1.2's.
 
 ## Release 1.2
@@ -136,19 +141,16 @@ These are release 1.2's figures. All come from run release-4 unless the run colu
 
 ## What is signed off and what is open
 
-The design as it now stands, with STATUS bit 2 and the three repairs, is signed off by the sign-off command at
-the partition (repair-1h) and at the top (repair-top-11), and flat timing closes on both (section "Release 1.3,
-in work"). repair-top-11's GDS breaks the kit's antenna rule on one net once the metal inside the partitions
-counts: the input of the routed repair's delay cell on `port_cfg_ack[0]` has a metal ratio of 303 on Metal4
-against 200 in a measurement of that GDS with the strict deck (not run again here, since no copy of that GDS is
-left). The top's flow now places the diodes that close it (design plan, section "Floorplan"), but no top
-has been built to GDS and judged with that flow yet, so the top of the current flow is not signed off. Release 1.2 is signed off by the sign-off command at
-both levels at every target (release-4), with setup of at least +0.150 ns at slow in sign-off and of at least 0 on
-the kit's views. The ECO stage's own slack
-agrees with a fresh session on its database, and a fresh session on sign-off's views agrees with sign-off
-(`check-eco-top`). The project's flat timing across the hierarchy closes in both modes at both corners on both
-view sets, with every partition port within its budget (release-4). Release 1.2 has no open item, and
-release 1.3 has none in tb/pending.
+The design as it now stands, with STATUS bit 2 and the three repairs, is signed off by the sign-off command at the
+partition (repair-1h, and antenna-port-1 with the same figures) and at the top (antenna-top-3), and flat timing
+closes on both (section "Release 1.3, in work"). Both levels' GDS keep the kit's antenna rule with the metal and
+gates inside the blocks counted (`check-antenna-port` and `check-antenna-top`: no gate reported). Release 1.2 is
+signed off by the sign-off command at both levels at every target (release-4), with setup of at least +0.150 ns at
+slow in sign-off and of at least 0 on the kit's views. The ECO stage's own slack agrees with a fresh session on its
+database, and a fresh session on sign-off's views agrees with sign-off (`check-eco-top`). The project's flat timing
+across the hierarchy closes in both modes at both corners on both view sets, with every partition port within its
+budget (release-4). Release 1.2 has no open item. Release 1.3's tb/pending holds only the two `tool:` rows of the
+antenna rule on the GDS (below).
 
 The sign-off command does not judge the kit's antenna rule on the GDS at either level: its `antenna` check reads
 check_antennas on the routed wires, which sees neither the metal nor the gates inside a partition, a score table or
@@ -170,9 +172,12 @@ closed it.
 
 Weaknesses found and left open:
 
-- The routed repair's call of the edge diode step added 685 diodes in antenna-top-1, far more than its new cells
-  need: legalization moves many of global route's diodes, crowded at the tables' pin edges, more than the 12 um
-  reach from their sites, so those nets get a second diode (area and input load, not a fault).
+- The routed repair's call of the edge diode step added 685 diodes in antenna-top-1 to antenna-top-3, far more than
+  its new cells need: legalization moves many of global route's diodes, crowded at the tables' pin edges, more than
+  the 12 um reach from their sites, so those nets get a second diode (area and input load, not a fault).
+- The list of via cuts that the kit's extraction joins reads the top's own wiring and power grid, not the vias
+  inside a partition or a table, so a top via beside a block's own via at its pin is not listed; and the
+  partition's flow has no such stage. The partition's DEF of antenna-port-1 has no joined pair, and its LVS passes.
 
 - The ECO stage estimates a port's top share from the partition's abstract. On release-3's top the estimate was
   on the safe side for outputs, and 0.012 ns above flat timing for `u_port1`'s `scan_in[1]`, an input, so the
